@@ -159,7 +159,7 @@ and masked key m (36 bits), with rotl(v, n) a left rotation of a 36-bit value::
     c = b ^ rotl(S_t, 13)
     d = c ^ (~rotl(c, 1) & rotl(c, 2))
     e = d ^ rotl(d, 5) ^ rotl(d, 23)
-    h_t = e[8:0] ^ e[17:9] ^ e[26:18] ^ e[35:27]
+    h_t = e[8:0] ^ e[18:10] ^ e[28:20] ^ {3'b000, e[35:30]}
 
 The index word address in table t is h_t[6:0].  The lane is h_0[8:7], shared
 by the three tables.  The filter slot of a key is the XOR of the slot fields

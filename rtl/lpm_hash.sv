@@ -27,7 +27,7 @@ module lpm_hash
   assign d = c ^ (~rotl(c, 1) & rotl(c, 2));
   assign e = d ^ rotl(d, 5) ^ rotl(d, 23);
 
-  // fold to nine bits
-  assign hash = e[8:0] ^ e[17:9] ^ e[26:18] ^ e[35:27];
+  // fold to nine bits; offsets of ten keep the fold from commuting with the rotations
+  assign hash = e[8:0] ^ e[18:10] ^ e[28:20] ^ {3'b000, e[35:30]};
 
 endmodule
