@@ -1,0 +1,84 @@
+# ============================================================================
+# lpm_partition_func.sdc : partition constraints, functional mode
+# ============================================================================
+
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  5  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan and test off.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan and test off.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 75 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM models have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set inputs_clocked  [get_ports {bc_* scan_in*}]
+set outputs_clocked [get_ports {gr_* scan_out*}]
+
+# Views for the top are written without drivers, since the top's own cells
+# drive the partition's pins.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Broadcast and group-result interface
+# ----------------------------------------------------------------------------
+
+# Both ends are flops in the top, which keeps 45% of the period outside.
+set_input_delay  {*}$outside -max 424 $inputs_clocked
+set_input_delay  {*}$outside -min 0   $inputs_clocked
+set_output_delay {*}$outside -max 424 $outputs_clocked
+set_output_delay {*}$outside -min 0   $outputs_clocked
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+# The reset is asserted asynchronously and released through the
+# partition's own synchronizer. With test mode off, the bypass mux behind
+# the synchronizer passes only the synchronized reset, so the port reaches
+# just the synchronizer's reset pins. That path is bounded to one period and
+# has no hold check. The mux keeps a consensus term for a clean output,
+# through which the timer would see the port on every reset pin; those
+# paths are left without a delay.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_reset_sync.*]
+# Asynchronous reset input: no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,102 @@
+# ============================================================================
+# lpm_top.toml : sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/lpm_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/lpm_top/synth/lpm_top.v"
+def   = "build/flow/lpm_top/6_place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lpm_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The specification gives the scan ports a budget in shift mode only. In
+# functional mode they carry nothing and keep a tenth of the period outside.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+
+# ----------------------------------------------------------------------------
+# Hardened partition and SRAMs
+# ----------------------------------------------------------------------------
+
+# Views of the placed partition, estimates until it is routed.
+[[macro]]
+name = "lpm_partition"
+lef  = "build/flow/lpm_partition/abstract/lpm_partition.lef"
+lib  = { slow = "build/flow/lpm_partition/abstract/lpm_partition_ss.lib", typical = "build/flow/lpm_partition/abstract/lpm_partition_tt.lib", fast = "build/flow/lpm_partition/abstract/lpm_partition_ff.lib" }
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, the muxes before reset flops and the top's chains 16 to 19 are added in layout; the RTL ties their scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the bypass muxes hand each reset port to the flops of its clock, and shift holds them released"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack", "u_regs.core_ready", "u_regs.irq"]
+reason = "APB request and acknowledge handshake, core ready and interrupt flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "request and answer words, held while the request or acknowledge that selects them is high"
