@@ -28,7 +28,7 @@ LAYOUT         = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 SIM            = poppy sim --threads $(SIM_THREADS)
 
 # equivalence: eqcheck on a job file
-EQUIV          = eqcheck --threads $(EQUIV_THREADS) --config
+EQUIV          = eqcheck --config
 
 # pictures and DEF reading: the open OpenROAD build
 VIEWER         = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
