@@ -494,7 +494,11 @@ foreach line $chain_report {
 }
 
 set total 0
-dict for {check count} $failures {
+foreach check {outline utilization srams keepouts pins layers scan} {
+  set count 0
+  if {[dict exists $failures $check]} {
+    set count [dict get $failures $check]
+  }
   puts [format "%-24s %d failures" $check $count]
   incr total $count
 }

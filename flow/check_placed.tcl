@@ -165,7 +165,11 @@ puts [format "%-12s %d" macros [llength $macros]]
 puts [format "%-12s %d" "supply pins" $supply_pins]
 
 set total 0
-dict for {check count} $failures {
+foreach check {constraints endpoints macros supplies} {
+  set count 0
+  if {[dict exists $failures $check]} {
+    set count [dict get $failures $check]
+  }
   puts [format "%-12s %d failures" $check $count]
   incr total $count
 }

@@ -128,7 +128,7 @@ set middle    [expr {$die_width / 2}]
 
 # The clock pin stands on the M5 track nearest the middle.
 set clock_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192}
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.096] -pin_size {0.024 0.192}
 
 set_io_pin_constraint -pin_names [get_ports bc_*] \
   -region bottom:[expr {0.04 * $die_width}]-[expr {$middle - 6}]

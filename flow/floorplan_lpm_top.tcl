@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
 # enter from the north edge through the central channel, on M5 and M7.
 # The clock pin stands on the M5 track nearest the middle.
 set clock_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192}
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.096] -pin_size {0.024 0.192}
 
 set_io_pin_constraint -pin_names [get_ports lk_*] \
   -region bottom:[expr {$middle - 24}]-[expr {$middle - 1}]
