@@ -83,7 +83,8 @@ every 64 consecutive cycles.  Lookups are never dropped or delayed.
 A lookup hits in group g when the group is enabled, the entry that the index
 selects is non-empty, its key equals the lookup's masked key, and the bitmap bit
 at the lookup's leaf position is set.  When several groups hit, the group with
-the highest base length wins.  The result carries the winning leaf's next hop
+the highest base length wins, and of two with equal bases the higher group
+number.  The result carries the winning leaf's next hop
 and the length base(g) + offset, where offset is read from the leaf.
 
 ``rs_error`` is high when an uncorrectable error was met in any memory word
@@ -91,8 +92,10 @@ read for this lookup: an index word or filter entry of an enabled group, the
 shadow cell of a group under rebuild, or the leaf word.  ``rs_hit`` and the
 other fields are still driven from the corrected data that was available.
 
-From the release of ``rst_n`` until the memory clear has finished (2,048
-cycles), lookups are answered with ``rs_valid`` high and ``rs_hit`` low.
+Lookups are accepted from the third ``clk`` edge after ``rst_n`` is released,
+since the release passes a two-flop synchronizer.  From then until the memory
+clear has finished (2,048 cycles), lookups are answered with ``rs_valid`` high
+and ``rs_hit`` and ``rs_error`` low.
 
 4 Keys, groups and entries
 ==========================
@@ -226,7 +229,8 @@ FENCE       0x6     1      none
 ==========  ======  =====  ====================================================
 
 Other opcodes and groups above 11 are rejected (counted in REJECTS, STATUS
-last_result = 3).  Key bits outside mask(B) other than the single-leaf flag
+last_result = 3); an unknown opcode takes one beat.  An INSERT or ENTRY with a
+zero bitmap is rejected (last_result = 1).  Key bits outside mask(B) other than the single-leaf flag
 must be zero.
 
 5.3 Behaviour
@@ -239,11 +243,12 @@ Commands are carried out one at a time, in order.  Each uses idle slots only.
   is rejected when the entry is empty, or holds another key.  An entry that
   reads as uncorrectable is replaced by the command's entry, and the degrees
   are not changed.
-* INSERT requires an empty entry at the slot (rejected otherwise).  It writes
-  the entry, reads the key's three index words, and, when one of the three
-  cells is free and no degree would pass 15, sets the first free cell (table
-  0 first) so that the three cells XOR to the slot and increments the three
-  degrees.  Otherwise it starts a rebuild of the group.
+* INSERT requires an empty entry at the slot (rejected otherwise).  It reads
+  the filter word and the key's three index words first, then writes the
+  entry.  When one of the three cells is free and no degree would pass 15, it
+  sets the first free cell (table 0 first) so that the three cells XOR to the
+  slot and increments the three degrees.  Otherwise it starts a rebuild of the
+  group.
 * DELETE reads the entry at the slot and acts only if it is non-empty and holds
   the command's key (otherwise it completes with last_result = 2 and changes
   nothing).  It decrements the three degrees and empties the entry.
@@ -264,7 +269,10 @@ old or the new state between the command's first and last slot.
 5.4 Rebuild
 -----------
 
-A rebuild draws new seeds from a 36-bit LFSR for each attempt, gathers every
+A rebuild draws new seeds for each attempt from one 36-bit Galois LFSR of the
+engine, which multiplies by x modulo x^36 + x^11 + 1 in each step and resets
+to 0x9E3779B97.  Seed t of an attempt is the state after 36 more steps, for
+t = 0, 1, 2.  The rebuild gathers every
 entry of the group in idle slots, peels, assigns in exact reverse peel order,
 and writes the index back in idle slots.  Lookups continue on the old index and
 seeds until the write-back begins, and use a shadow slot computed in the top
@@ -276,12 +284,14 @@ abandoned and the old index and seeds stay.  When the rebuild was started by
 an INSERT and ends without a new index, the inserted entry is emptied (degrees
 unchanged) and the insert is counted as rejected.  An uncorrectable rebuild
 cell met during write-back is written into its index word as an uncorrectable
-code, the write-back is finished, and a new rebuild is started.
+code (check bits 0 and 1 inverted), the write-back is finished, and a new
+rebuild is started.  A rebuild cell is {value[9:0], degree[3:0]} with its own
+code (k = 14, r = 5).
 
 6 APB registers
 ===============
 
-Registers are 32 bits wide at word addresses.  A write to a read-only
+Registers are 32 bits wide at word addresses, and reset to zero except ID.  A write to a read-only
 register, or to an address not listed, is ignored and answered without error.
 While the core is in reset every access completes at once with
 ``apb_slverr`` high and ``apb_rdata`` zero.  Other accesses wait for the
@@ -291,18 +301,19 @@ core (``apb_ready`` low) and complete in the order given.
 Address   Name              Type  Fields
 ========  ================  ====  =============================================
 0x000     ID                RO    0x4C504D01
-0x004     STATUS            RO    [0] ready, [1] busy, [2] rebuilding,
+0x004     STATUS            RO    [0] ready (clear done), [1] busy,
+                                  [2] rebuilding,
                                   [7:4] rebuild group, [9:8] last_result
                                   (0 done, 1 rejected, 2 no match, 3 illegal)
-0x008     IRQ_STATUS        W1C   [0] ecc uncorrectable, [1] insert rejected,
-                                  [2] rebuild abandoned
+0x008     IRQ_STATUS        W1C   [0] ecc uncorrectable, [1] command
+                                  rejected, [2] rebuild abandoned
 0x00C     IRQ_ENABLE        RW    as IRQ_STATUS
 0x010     FENCE_COUNT       RO    fences completed
 0x014     INSERTS           RO    inserts completed
 0x018     REJECTS           RO    commands rejected
 0x01C     REBUILDS          RO    rebuild attempts started
 0x020     REBUILD_CYCLES    RO    cycles of the last rebuild
-0x024     LOOKUPS           RO    lookups accepted (wraps)
+0x024     LOOKUPS           RO    results given (wraps)
 0x040     ECC_INDEX_CORR    RO    corrected index reads
 0x044     ECC_INDEX_UNCORR  RO    uncorrectable index reads
 0x048     ECC_INDEX_ADDR    RO    last error address
@@ -328,10 +339,22 @@ word[7:0]} for index and filter words, the leaf address for leaves, and
 {table[1:0], word[7:0]} for rebuild cells.
 
 A write to GROUP_CTRL that changes base or stride while the group is enabled
-or non-empty, and any write to a seed register while the group is enabled,
+or non-empty, or that gives base + stride - 1 above 32, and any write to a seed register while the group is enabled,
 non-empty or being rebuilt, is answered with ``apb_slverr`` and has no effect.
 Every write to a group being rebuilt is refused in the same way.  ECC_INJECT
 disarms itself after the table write that it flipped: bit 0 (and bit 1 when
 double) of the codeword written are inverted.
 
 ``apb_irq`` is high while (IRQ_STATUS & IRQ_ENABLE) is non-zero.
+
+7 Resets
+========
+
+Each reset clears its own domain.  ``rst_n`` must be held low for at least 64
+``clk`` cycles and at least 4 ``pclk`` cycles, and ``presetn`` for at least 4
+``pclk`` cycles, with both clocks running.  While the core is in reset,
+``upd_ready`` is low and every APB access completes at once with
+``apb_slverr``; an access in flight when ``rst_n`` falls ends the same way.  A
+write cut off by ``presetn`` may still take effect in the core.  After
+``presetn`` an access waits until the core has dropped a stale acknowledge.
+The two resets need no order between them.

@@ -60,7 +60,7 @@ longest prefix that covers it.  For example, with B = 16 and s = 3 the entry of
 10.1.128.0/17 in the same group takes positions 2 and 3 from the /16 route.
 Enabled groups must have disjoint length ranges, and the hitting group with the
 highest base wins.  Should two enabled groups with equal bases both hit, the
-lower group number wins.
+higher group number wins.
 
 2.2 Leaves
 ----------

@@ -575,7 +575,7 @@ class Engine:
         for index, group in enumerate(self.groups):
             if not group.enable:
                 continue
-            if best is not None and group.base <= best[1].base:
+            if best is not None and group.base < best[1].base:
                 continue
             entry = group.filter[self.slot_of(index, key)]
             if not self.holds(group, entry, key):

@@ -122,6 +122,7 @@ module lpm_regs
   logic                    group_rebuilding;
   logic                    group_shape_change;
   logic                    group_refuse;
+  logic                    group_shape_bad;
   logic                    group_accept;
   logic [GROUPS-1:0]       group_write;
   logic [GROUPS-1:0]       group_seed_we;
@@ -290,9 +291,15 @@ module lpm_regs
   assign group_shape_change = (access_wdata[5:4] != group_stride) ||
                               (access_wdata[13:8] != group_base);
 
+  // the last length of the group, base + stride - 1, must not pass 32
+  assign group_shape_bad    = ({1'b0, access_wdata[13:8]} + {5'b0, access_wdata[5:4]}) > 7'd32;
+
   always_comb begin
     group_refuse = group_rebuilding;
     if ((group_word == 3'd0) && group_shape_change && group_live) begin
+      group_refuse = 1'b1;
+    end
+    if ((group_word == 3'd0) && group_shape_bad) begin
       group_refuse = 1'b1;
     end
     if ((group_word != 3'd0) && (group_word != 3'd7) && group_live) begin
