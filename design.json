@@ -66,7 +66,27 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "tb/lpm_tb_clocks.sv",
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb_bench.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=rebuild",
+      "+test=review",
+      "+test=ecc",
+      "+test=reset",
+      "+test=reset +seed=2 +period_ns=1.37"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/lpm_model.py",
   "macros": [

@@ -24,7 +24,52 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "rtl/lpm_sync.sv",
+      "rtl/lpm_apb_bridge.sv",
+      "rtl/lpm_secded_enc.sv",
+      "rtl/lpm_sram_leaf.sv",
+      "rtl/lpm_leaf_bank.sv",
+      "rtl/lpm_regs_counter.sv",
+      "rtl/lpm_regs_ecc_log.sv",
+      "rtl/lpm_regs_group.sv",
+      "rtl/lpm_regs.sv",
+      "rtl/lpm_result_capture.sv",
+      "rtl/lpm_leaf_correct.sv",
+      "rtl/lpm_result_port.sv",
+      "rtl/lpm_result_select.sv",
+      "rtl/lpm_rebuild_gather.sv",
+      "rtl/lpm_rebuild_lfsr.sv",
+      "rtl/lpm_sram_scratch.sv",
+      "rtl/lpm_rebuild_port.sv",
+      "rtl/lpm_rebuild_scan.sv",
+      "rtl/lpm_rebuild_writeback.sv",
+      "rtl/lpm_rebuild.sv",
+      "rtl/lpm_setup_command.sv",
+      "rtl/lpm_setup_ecc_queue.sv",
+      "rtl/lpm_setup_op.sv",
+      "rtl/lpm_setup_readback.sv",
+      "rtl/lpm_shadow.sv",
+      "rtl/lpm_setup.sv",
+      "rtl/lpm_top_broadcast.sv",
+      "rtl/lpm_top_operation.sv",
+      "rtl/lpm_top_port.sv",
+      "rtl/lpm_top.sv",
+      "tb/lpm_tb_clocks.sv",
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb_bench.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/partition.rst",
   "model": "model/lpm_model.py",
   "macros": [

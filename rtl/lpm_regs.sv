@@ -416,9 +416,11 @@ module lpm_regs
     .value   (lookup_count)
   );
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_rebuild_cycles_gate (
     .clk     (clk),
-    .enable  (ev_rebuild_done),
+    .enable  (ev_rebuild_done || !rst_n),
     .scan_en (scan_en),
     .gclk    (rebuild_cycles_clock)
   );

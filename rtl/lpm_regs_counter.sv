@@ -12,9 +12,11 @@ module lpm_regs_counter (
 
   logic count_clock;
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_gate (
     .clk     (clk),
-    .enable  (count),
+    .enable  (count || !rst_n),
     .scan_en (scan_en),
     .gclk    (count_clock)
   );

@@ -31,9 +31,11 @@ module lpm_regs_ecc_log #(
   logic [13:0]        pick_addr;
   logic [6:0]         pick_syn;
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_gate (
     .clk     (clk),
-    .enable  (|event_valid),
+    .enable  (|event_valid || !rst_n),
     .scan_en (scan_en),
     .gclk    (log_clock)
   );

@@ -26,9 +26,11 @@ module lpm_regs_group
 
   logic group_clock;
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_gate (
     .clk     (clk),
-    .enable  (write || seed_we),
+    .enable  (write || seed_we || !rst_n),
     .scan_en (scan_en),
     .gclk    (group_clock)
   );

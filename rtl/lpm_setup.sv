@@ -303,9 +303,11 @@ module lpm_setup
   // Rebuild, its clock gated while idle
   // ==========================================================================
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_rebuild_gate (
     .clk     (clk),
-    .enable  (rb_clock_request || cmd_rebuild_start),
+    .enable  (rb_clock_request || cmd_rebuild_start || !rst_n),
     .scan_en (scan_en),
     .gclk    (rb_clk)
   );

@@ -56,9 +56,11 @@ module lpm_top_broadcast
   end
 
   // operation fields, loaded only for this partition's operations
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_operation_gate (
     .clk     (clk),
-    .enable  (select),
+    .enable  (select || !rst_n),
     .scan_en (scan_en),
     .gclk    (operation_clock)
   );

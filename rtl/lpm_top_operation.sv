@@ -63,9 +63,11 @@ module lpm_top_operation
   end
 
   // E9 read data of the tracked partition
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (read_line[8]),
+    .enable  (read_line[8] || !rst_n),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
@@ -96,9 +98,11 @@ module lpm_top_operation
   // idle slot leaves free.
   assign leaf_op = op_valid && op_leaf;
 
+  // The gate opens during reset, so that its reset flops clear in a simulator
+  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_leaf_gate (
     .clk     (clk),
-    .enable  (leaf_op),
+    .enable  (leaf_op || !rst_n),
     .scan_en (scan_en),
     .gclk    (leaf_clock)
   );
