@@ -76,11 +76,12 @@ synth: synth-partition synth-top
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# $(call layout_stages,LEVEL,DIR,NETLIST,SDC,ABSTRACT,ABSTRACT_FILES) defines
-# the stages of one level. Each stage reads the database of the one before,
-# the constraints and, at the top, the partition's views, and writes its own
-# database and DEF.
-FLOW_COMMON := flow/setup.tcl tools/tools.mk
+# $(call layout_stages,LEVEL,DIR,NETLIST,SDC,ABSTRACT,ABSTRACT_FILES,BLOCK_LEF,BLOCK_GDS)
+# defines the stages of one level. Each stage reads the database of the one
+# before, the constraints and, at the top, the partition's views, and writes
+# its own database and DEF. The level's GDS takes in the layouts of the
+# hardened blocks that BLOCK_LEF and BLOCK_GDS name.
+FLOW_COMMON := flow/setup.tcl tools/tools.mk tools/layout_options.tcl
 
 define layout_stages
 
@@ -112,10 +113,45 @@ $(2)/5_stitch.sha: $(2)/4_gplace.odb flow/scan_stitch.tcl flow/scan_$(1).tcl $$(
 $(2)/5_stitch.odb: $(2)/5_stitch.sha
 	$$($(1)_env) $$(LAYOUT) flow/scan_stitch.tcl > $(2)/logs/5_stitch.log 2>&1
 
-$(2)/6_place.sha: $(2)/5_stitch.odb flow/place_detail.tcl flow/report_place.tcl $$($(1)_inputs) FORCE
+$(2)/6_place.sha: $(2)/5_stitch.odb flow/place_detail.tcl flow/report_stage.tcl $$($(1)_inputs) FORCE
 	$$(stamp)
 $(2)/6_place.odb: $(2)/6_place.sha
 	$$($(1)_env) $$(LAYOUT) flow/place_detail.tcl > $(2)/logs/6_place.log 2>&1
+
+$(2)/7_cts.sha: $(2)/6_place.odb flow/cts.tcl flow/report_stage.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/7_cts.odb: $(2)/7_cts.sha
+	$$($(1)_env) $$(LAYOUT) flow/cts.tcl > $(2)/logs/7_cts.log 2>&1
+
+$(2)/8_groute.sha: $(2)/7_cts.odb flow/route_global.tcl flow/report_stage.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/8_groute.odb: $(2)/8_groute.sha
+	$$($(1)_env) $$(LAYOUT) flow/route_global.tcl > $(2)/logs/8_groute.log 2>&1
+
+$(2)/9_route.sha: $(2)/8_groute.odb flow/route_detail.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/9_route.odb: $(2)/9_route.sha
+	$$($(1)_env) $$(LAYOUT) flow/route_detail.tcl > $(2)/logs/9_route.log 2>&1
+
+$(2)/10_fill.sha: $(2)/9_route.odb flow/fill.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/10_fill.odb: $(2)/10_fill.sha
+	$$($(1)_env) $$(LAYOUT) flow/fill.tcl > $(2)/logs/10_fill.log 2>&1
+
+# Final netlist, parasitics and reports, and the constraints handed on
+# with them.
+$(2)/final.sha: $(2)/10_fill.odb flow/final.tcl flow/report_stage.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/final/$(1).v $(2)/final/$(1).spef &: $(2)/final.sha
+	$$($(1)_env) $$(LAYOUT) flow/final.tcl > $(2)/logs/11_final.log 2>&1
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2)/final/
+
+# The layout with the cells' own (and at the top the partition's) GDS.
+$(2)/gds.sha: $(2)/10_fill.odb $(GDS_MERGE_SCRIPT) tools/tools.mk $(7) $(8) FORCE
+	$$(stamp)
+$(2)/final/$(1).gds: $(2)/gds.sha
+	@mkdir -p $(2)/final
+	$$(call gds_merge,$(2)/10_fill.def,$$@,$(7),$(8)) > $(2)/logs/12_gds.log 2>&1
 
 endef
 
@@ -124,8 +160,8 @@ TOP_ABSTRACT_FILES := $(PARTITION_ABSTRACT)/lpm_partition.lef \
                       $(PARTITION_ABSTRACT)/lpm_partition_ss.lib \
                       $(PARTITION_ABSTRACT)/lpm_partition_ff.lib
 
-$(eval $(call layout_stages,lpm_partition,$(PARTITION),$(PARTITION)/synth/lpm_partition.v,constraints/lpm_partition_func.sdc,,))
-$(eval $(call layout_stages,lpm_top,$(TOP),$(TOP)/synth/lpm_top.v,constraints/lpm_top_func.sdc,$(PARTITION_ABSTRACT),$(TOP_ABSTRACT_FILES)))
+$(eval $(call layout_stages,lpm_partition,$(PARTITION),$(PARTITION)/synth/lpm_partition.v,constraints/lpm_partition_func.sdc,,,,))
+$(eval $(call layout_stages,lpm_top,$(TOP),$(TOP)/synth/lpm_top.v,constraints/lpm_top_func.sdc,$(PARTITION_ABSTRACT),$(TOP_ABSTRACT_FILES),$(PARTITION_ABSTRACT)/lpm_partition.lef,$(PARTITION)/final/lpm_partition.gds))
 
 $(PARTITION)/1_floorplan.sha $(TOP)/1_floorplan.sha: | $(PARTITION)/logs $(TOP)/logs
 $(PARTITION)/logs $(TOP)/logs:
@@ -135,9 +171,11 @@ $(PARTITION)/logs $(TOP)/logs:
 # Partition abstract
 # ----------------------------------------------------------------------------
 
-# The LEF and one timing view per corner, each corner in a session of its
-# own and from constraints without the driving cell.
-$(PARTITION_ABSTRACT).sha: $(PARTITION)/6_place.odb flow/abstract.tcl constraints/lpm_partition_func.sdc $(FLOW_COMMON) FORCE
+# The LEF and one timing view per corner of the routed partition, each
+# corner in a session of its own and from constraints without the driving
+# cell.
+$(PARTITION_ABSTRACT).sha: $(PARTITION)/10_fill.odb $(PARTITION)/final/lpm_partition.spef \
+                           flow/abstract.tcl constraints/lpm_partition_func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(TOP_ABSTRACT_FILES) $(PARTITION_ABSTRACT)/lpm_partition_tt.lib &: $(PARTITION_ABSTRACT).sha
@@ -152,7 +190,7 @@ $(TOP_ABSTRACT_FILES) $(PARTITION_ABSTRACT)/lpm_partition_tt.lib &: $(PARTITION_
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := floorplan pdn scan gplace stitch place
+STAGES := floorplan pdn scan gplace stitch place cts groute route fill final gds
 
 floorplan-partition: $(PARTITION)/1_floorplan.odb
 pdn-partition:       $(PARTITION)/2_pdn.odb
@@ -160,7 +198,13 @@ scan-partition:      $(PARTITION)/3_scan.odb
 gplace-partition:    $(PARTITION)/4_gplace.odb
 stitch-partition:    $(PARTITION)/5_stitch.odb
 place-partition:     $(PARTITION)/6_place.odb
-abstract-partition:  $(TOP_ABSTRACT_FILES)
+cts-partition:       $(PARTITION)/7_cts.odb
+groute-partition:    $(PARTITION)/8_groute.odb
+route-partition:     $(PARTITION)/9_route.odb
+fill-partition:      $(PARTITION)/10_fill.odb
+final-partition:     $(PARTITION)/final/lpm_partition.v
+gds-partition:       $(PARTITION)/final/lpm_partition.gds
+views-partition:     $(TOP_ABSTRACT_FILES)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top:       $(TOP)/2_pdn.odb
@@ -168,22 +212,28 @@ scan-top:      $(TOP)/3_scan.odb
 gplace-top:    $(TOP)/4_gplace.odb
 stitch-top:    $(TOP)/5_stitch.odb
 place-top:     $(TOP)/6_place.odb
+cts-top:       $(TOP)/7_cts.odb
+groute-top:    $(TOP)/8_groute.odb
+route-top:     $(TOP)/9_route.odb
+fill-top:      $(TOP)/10_fill.odb
+final-top:     $(TOP)/final/lpm_top.v
+gds-top:       $(TOP)/final/lpm_top.gds
 
-partition: place-partition abstract-partition
-top: place-top
+partition: gds-partition final-partition views-partition
+top: gds-top final-top
 
-.PHONY: $(addsuffix -partition,synth $(STAGES) abstract) $(addsuffix -top,synth $(STAGES))
+.PHONY: $(addsuffix -partition,synth $(STAGES) views) $(addsuffix -top,synth $(STAGES))
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-runs/lpm_partition.png: $(PARTITION)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(PARTITION)/6_place.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+runs/lpm_partition.png: $(PARTITION)/10_fill.odb flow/picture.tcl
+	PICTURE_DEF=$(PARTITION)/10_fill.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 	$(VIEWER) flow/picture.tcl > $(PARTITION)/logs/picture.log 2>&1
 
-runs/lpm_top.png: $(TOP)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(TOP)/6_place.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+runs/lpm_top.png: $(TOP)/10_fill.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP)/10_fill.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	PICTURE_LEF=$(PARTITION_ABSTRACT)/lpm_partition.lef \
 	$(VIEWER) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
@@ -284,7 +334,7 @@ CI_BUILD          := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_JOBS           := 3
 CI_THREADS        := 5
-CI_STEPS          := model flow bench checks test-checks equiv early-partition synth-top early-top
+CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top
 CI_SETTINGS       := SYNTH_THREADS=$(CI_THREADS) LAYOUT_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_HELD           := $(foreach stage,synth 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch,-o $(PARTITION)/$(stage).sha)
 
@@ -324,6 +374,9 @@ ci:
 ci-model:
 	$(call ci_step,model,python3 -m pytest -p no:cacheprovider model -q)
 
+ci-unit:
+	$(call ci_step,unit,$(MAKE) unit)
+
 ci-flow:
 	$(call ci_step,flow,$(MAKE) stitch-partition)
 
@@ -358,8 +411,319 @@ ci-early-top: ci-synth-top
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels follow once the
-# clock tree and routing stages are in.
+# Each level's final/ folder holds its GDS, netlist, SPEF and constraints,
+# and the partition's abstract/ folder its LEF and one Liberty view per
+# corner; make all builds them.
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+# What the requirements ask beside the sign-off command: a shift through
+# every scan chain, no unknown control output after the resets, flat timing
+# across the levels, the slew on the clock trees, and each level's cell
+# shares, outline and channels. Each check reads the latest database of its
+# level as it stands and rebuilds nothing, so make signoff builds every
+# level first.
+OWN         := $(BUILD)/own
+OWN_MODES   := func shift
+OWN_CORNERS := ss ff
+OWN_SEED    := 1
+OWN_CHECKS  := scan-partition scan-top reset flat slew-partition slew-top \
+               shares-partition shares-top
+
+# The kit models the RVT cells only. LVT and SLVT cells have the same
+# functions, so the simulation copy of a netlist names the RVT cell for each.
+OWN_CELLS   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+                 AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v \
+                 SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+own_rvt      = sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2)
+
+# The database of a level's highest stage
+latest_db    = $(lastword $(shell ls $(1)/[0-9]*_*.odb 2>/dev/null | sort -V))
+
+# $(call own_scan_files,DIR,NETLISTS) lists the cell models, the SRAM
+# models, the netlists and the shift bench in DIR/files.f.
+own_scan_files = { ls $(OWN_CELLS) tb/macros/*.v; \
+                   printf '%s\n' $(2) scripts/scan_shift_tb.sv; } > $(1)/files.f
+
+# $(call own_reset_files,DIR,RTL) lists the top's RTL, the SRAM models, the
+# clock gate's model and the reset bench in DIR/files.f.
+own_reset_files = { printf '%s\n' $(2); ls tb/macros/*.v; \
+                    printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.v scripts/reset_x_tb.sv; } > $(1)/files.f
+
+# $(call own_report,LOG,LEVEL,STATUS) prints the findings of a log, and the
+# tail of one that ended without a finding, then passes the status on.
+own_report = grep -h -e '^FAIL' -e '^check_' -e '^scan_shift' -e '^reset_x' $(1) | sed 's/^/$(2): /'; \
+             if [ $(3) -ne 0 ] && ! grep -q '^FAIL' $(1); then tail -n 5 $(1) | sed 's/^/$(2): /'; fi; \
+             exit $(3)
+
+# Netlist and parasitics of a level: the flow's final ones once written,
+# else those of the latest database, estimated before detailed routing.
+# $(call own_views,LEVEL,DIR)
+define own_views
+	@mkdir -p $(OWN)/$(1)/views
+	@db=$(call latest_db,$(2)); \
+	final=$(2)/final/$(1); \
+	views=$(OWN)/$(1)/views; \
+	written=$$(awk '$$1 == "database" {print $$2}' $$views/views.txt 2>/dev/null); \
+	if [ -z "$$db" ]; then \
+	  echo "$(1): no database in $(2)"; exit 1; \
+	elif [ -f $$final.v ] && [ -f $$final.spef ] && ! [ $$final.spef -ot $$db ]; then \
+	  printf '%-10s %s\n' level $(1) database $$db netlist $$final.v \
+	    $(foreach corner,$(OWN_CORNERS),spef_$(corner) $$final.spef) \
+	    parasitics "extracted by the flow" tree yes > $$views/views.txt; \
+	elif [ "$$written" != "$$db" ] || [ $$db -nt $$views/views.txt ] || \
+	     [ scripts/level_views.tcl -nt $$views/views.txt ]; then \
+	  $($(1)_env) VIEWS_DB=$$db VIEWS_OUT=$$views \
+	    $(LAYOUT) scripts/level_views.tcl > $$views/views.log 2>&1 || \
+	    { tail -n 5 $$views/views.log; exit 1; }; \
+	fi; \
+	awk '$$1 == "database" || $$1 == "parasitics" {print "$(1): " $$0}' $$views/views.txt
+endef
+
+own-views-partition:
+	$(call own_views,lpm_partition,$(PARTITION))
+
+own-views-top:
+	$(call own_views,lpm_top,$(TOP))
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulation
+# ----------------------------------------------------------------------------
+
+# $(call own_scan,LEVEL,LEVELS,ARGUMENTS): a random pattern through every
+# chain of LEVEL, whose netlist links those of LEVELS.
+define own_scan
+	@mkdir -p $(OWN)/$(1)/scan
+	@dir=$(OWN)/$(1)/scan; \
+	netlists=; \
+	for level in $(2); do \
+	  netlist=$$(awk '$$1 == "netlist" {print $$2}' $(OWN)/$$level/views/views.txt); \
+	  [ -f "$$netlist" ] || { echo "$(1): no netlist of $$level"; exit 1; }; \
+	  $(call own_rvt,$$netlist,$$dir/$$level.v) || exit 1; \
+	  netlists="$$netlists $$dir/$$level.v"; \
+	done; \
+	$(call own_scan_files,$$dir,$$netlists); \
+	$(call sim_netlist,$$dir/files.f,scan_shift_tb,$(OWN_SEED)) $(3) > $$dir/scan.log 2>&1; \
+	status=$$?; \
+	$(call own_report,$$dir/scan.log,$(1),$$status)
+endef
+
+own-scan-partition: own-views-partition
+	$(call own_scan,lpm_partition,lpm_partition,+chains=$(PARTITION)/reports/scan_chains.rpt)
+
+# Chain k of partition n is the top's chain 4n + k.
+own-scan-top: own-views-partition own-views-top
+	$(call own_scan,lpm_top,lpm_partition lpm_top,$(call sim_define,SCAN_TOP) \
+	  +chains=$(TOP)/reports/scan_chains.rpt +partition_chains=$(PARTITION)/reports/scan_chains.rpt)
+
+own-reset:
+	@mkdir -p $(OWN)/reset
+	@dir=$(OWN)/reset; \
+	$(call own_reset_files,$$dir,$(TOP_RTL)); \
+	$(call sim_run,$$dir/files.f,reset_x_tb,$(OWN_SEED)) > $$dir/reset.log 2>&1; \
+	status=$$?; \
+	$(call own_report,$$dir/reset.log,lpm_top,$$status)
+
+# ----------------------------------------------------------------------------
+# Timing, clock slew, shares and outline
+# ----------------------------------------------------------------------------
+
+# The top's netlist with the partitions' netlists and SPEF under their
+# instances, timed with the top's constraints, one mode and corner a session
+own-flat: own-views-partition own-views-top
+	@mkdir -p $(OWN)/flat
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    log=$(OWN)/flat/$${mode}_$$corner.log; \
+	    FLOW_DIR=$(OWN)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_SDC=constraints/lpm_top_$$mode.sdc FLAT_REPORT=$(OWN)/flat/$${mode}_$$corner.rpt \
+	    FLAT_VIEWS="$(OWN)/lpm_top/views $(OWN)/lpm_partition/views" \
+	      $(LAYOUT) flow/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -h -e '^flat' -e '^FAIL' $$log | sed 's/^/lpm_top: /'; \
+	    grep -q '^check_flat_timing' $$log || { tail -n 5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	grep -h -e '^parasitics' -e '^clocks' $$log | sed 's/^/lpm_top: /'; \
+	exit $$failed
+
+# $(call own_slew,LEVEL): each mode and corner in a session of its own
+define own_slew
+	@mkdir -p $(OWN)/$(1)/slew
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    log=$(OWN)/$(1)/slew/$${mode}_$$corner.log; \
+	    $($(1)_env) CHECK_VIEWS=$(OWN)/$(1)/views CHECK_CORNER=$$corner \
+	    CHECK_SDC=constraints/$(1)_$$mode.sdc \
+	      $(LAYOUT) flow/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
+	    grep -h -m 5 '^FAIL' $$log | sed "s/^/$(1) $$mode $$corner: /"; \
+	    grep -h '^check_clock_slew' $$log | sed "s/^/$(1) $$mode $$corner: /"; \
+	    grep -q '^check_clock_slew' $$log || { tail -n 5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+endef
+
+own-slew-partition: own-views-partition
+	$(call own_slew,lpm_partition)
+
+own-slew-top: own-views-top
+	$(call own_slew,lpm_top)
+
+# $(call own_shares,LEVEL,DIR)
+define own_shares
+	@mkdir -p $(OWN)/$(1)
+	@log=$(OWN)/$(1)/shares.log; \
+	$($(1)_env) CHECK_DB=$(call latest_db,$(2)) $(LAYOUT) flow/check_shares.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -h -v -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' $$log | sed 's/^/$(1): /'; \
+	exit $$status
+endef
+
+own-shares-partition:
+	$(call own_shares,lpm_partition,$(PARTITION))
+
+own-shares-top:
+	$(call own_shares,lpm_top,$(TOP))
+
+# Every check runs, and the table of results closes the output.
+own-checks:
+	+@mkdir -p $(OWN); \
+	rm -f $(OWN)/results.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check; then result=PASS; else result=FAIL; fi; \
+	  printf '%-18s %s\n' $$check $$result >> $(OWN)/results.txt; \
+	done; \
+	echo; \
+	cat $(OWN)/results.txt; \
+	! grep -q FAIL $(OWN)/results.txt
+
+.PHONY: own-checks own-reset own-flat $(addprefix own-,$(OWN_CHECKS)) \
+        own-views-partition own-views-top
+
+# ----------------------------------------------------------------------------
+# Tests of the own checks
+# ----------------------------------------------------------------------------
+
+# $(call own_case,NAME,INPUTS,COMMAND,LINE): COMMAND builds the spoilt input
+# and runs the check on it, which must fail, and with the line given.
+define own_case
+test-checks: $(CASES)/$(1).failed
+$(CASES)/$(1).failed: $(2) FORCE
+	@mkdir -p $(CASES)/$(1)
+	@rm -f $$@
+	@$(3) > $(CASES)/$(1).log 2>&1; echo $$$$? > $(CASES)/$(1).status
+	@if [ "$$$$(cat $(CASES)/$(1).status)" = 0 ]; then echo "$(1): the check passed a spoilt input"; exit 1; fi
+	@grep -q -e '$(strip $(4))' $(CASES)/$(1).log || { \
+	  echo "$(1): the check failed, but without '$(strip $(4))'"; grep -e '^FAIL' -e rror $(CASES)/$(1).log | head; exit 1; }
+	@echo "$(1): $$$$(grep -m 1 -e '$(strip $(4))' $(CASES)/$(1).log)"
+	@touch $$@
+endef
+
+# A spoilt copy of the stitched partition from a case script, and its views
+own_spoil      = CASE_INPUT=$(PARTITION)/5_stitch.odb CASE_OUTPUT=$(CASES)/$(1).odb \
+                 $(LAYOUT) tests/cases/$(1).tcl > $(CASES)/$(1)/input.log 2>&1
+own_case_views = $(lpm_partition_env) VIEWS_DB=$(2) VIEWS_OUT=$(CASES)/$(1) \
+                 $(LAYOUT) scripts/level_views.tcl > $(CASES)/$(1)/views.log 2>&1
+OWN_STITCHED  := $(PARTITION)/5_stitch.odb flow/setup.tcl flow/targets_signoff.tcl
+
+$(eval $(call own_case,chain_skip, \
+  $(OWN_STITCHED) tests/cases/chain_skip.tcl scripts/level_views.tcl scripts/scan_shift_tb.sv, \
+  $(call own_spoil,chain_skip) && \
+  $(call own_case_views,chain_skip,$(CASES)/chain_skip.odb) && \
+  $(call own_rvt,$(CASES)/chain_skip/netlist.v,$(CASES)/chain_skip/rvt.v) && \
+  $(call own_scan_files,$(CASES)/chain_skip,$(CASES)/chain_skip/rvt.v) && \
+  $(call sim_netlist,$(CASES)/chain_skip/files.f,scan_shift_tb,$(OWN_SEED)) \
+    +chains=$(PARTITION)/reports/scan_chains.rpt, \
+  ^FAIL chain 1: the pattern arrives after [0-9]* shifts))
+
+$(eval $(call own_case,irq_no_reset, \
+  $(TOP_RTL) tests/cases/irq_no_reset.sed scripts/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tb/macros/*.v), \
+  sed -f tests/cases/irq_no_reset.sed rtl/lpm_regs.sv > $(CASES)/irq_no_reset/lpm_regs.sv && \
+  ! cmp -s rtl/lpm_regs.sv $(CASES)/irq_no_reset/lpm_regs.sv && \
+  $(call own_reset_files,$(CASES)/irq_no_reset,$(patsubst rtl/lpm_regs.sv,$(CASES)/irq_no_reset/lpm_regs.sv,$(TOP_RTL))) && \
+  $(call sim_run,$(CASES)/irq_no_reset/files.f,reset_x_tb,$(OWN_SEED)), \
+  ^FAIL apb_irq is unknown))
+
+$(eval $(call own_case,flat_late_clock, \
+  $(OWN_STITCHED) tests/cases/flat_late_clock.sdc scripts/level_views.tcl flow/check_flat_timing.tcl, \
+  $(call own_case_views,flat_late_clock,$(PARTITION)/5_stitch.odb) && \
+  FLOW_DIR=$(CASES)/flat_late_clock FLAT_MODE=func FLAT_CORNER=ss FLAT_SDC=tests/cases/flat_late_clock.sdc \
+  FLAT_REPORT=$(CASES)/flat_late_clock/timing.rpt FLAT_VIEWS=$(CASES)/flat_late_clock \
+    $(LAYOUT) flow/check_flat_timing.tcl, \
+  ^FAIL func ss setup: ))
+
+$(eval $(call own_case,clock_weak_buffer, \
+  $(OWN_STITCHED) tests/cases/clock_weak_buffer.tcl scripts/level_views.tcl flow/check_clock_slew.tcl, \
+  $(call own_spoil,clock_weak_buffer) && \
+  $(call own_case_views,clock_weak_buffer,$(CASES)/clock_weak_buffer.odb) && \
+  $(lpm_partition_env) CHECK_VIEWS=$(CASES)/clock_weak_buffer CHECK_CORNER=ss \
+  CHECK_SDC=constraints/lpm_partition_func.sdc $(LAYOUT) flow/check_clock_slew.tcl, \
+  ^FAIL slew: net case_clock_leaf))
+
+# $(call own_shares_case,NAME,LEVEL,LINE): the shares check of LEVEL on a
+# spoilt stitched partition
+own_shares_case = $(call own_case,$(1), \
+  $(OWN_STITCHED) tests/cases/$(1).tcl flow/check_shares.tcl, \
+  $(call own_spoil,$(1)) && \
+  FLOW_LEVEL=$(2) FLOW_DIR=$(PARTITION) CHECK_DB=$(CASES)/$(1).odb $(LAYOUT) flow/check_shares.tcl, \
+  $(3))
+
+$(eval $(call own_shares_case,slvt_heavy,lpm_partition,^FAIL slvt: ))
+$(eval $(call own_shares_case,hold_heavy,lpm_partition,^FAIL hold: ))
+$(eval $(call own_shares_case,outline_wide,lpm_partition,^FAIL outline: ))
+$(eval $(call own_shares_case,channel_wide,lpm_top,^FAIL channels: case_part2 and case_part3))
+
+# ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+# Each bench runs from its file list in tests/unit, one after another, and
+# passes only with exit status 0 and its BENCH PASS line. UNIT_RTL takes
+# the RTL from another folder, such as a copy with a fault put in.
+UNIT         := build/unit
+UNIT_RTL     ?= rtl
+UNIT_SEED    ?= 1
+UNIT_BENCHES := partition:tests/unit/partition/files.f:tb_partition \
+                setup:tests/unit/setup/files.f:tb_setup \
+                top:tests/unit/top/files.f:tb_top \
+                smoke:tests/unit/top/smoke.f:tb_smoke
+
+unit:
+	@mkdir -p $(UNIT); \
+	passed=0; \
+	failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  name=$${bench%%:*}; \
+	  list=$$(echo $$bench | cut -d: -f2); \
+	  top=$${bench##*:}; \
+	  dir=$(UNIT)/$$name; \
+	  mkdir -p $$dir; \
+	  sed 's#^rtl/#$(UNIT_RTL)/#' $$list > $$dir/files.f; \
+	  start=$$(date +%s%N); \
+	  $(call sim_unit,$$dir/files.f,$$top,$(UNIT_SEED)) > $$dir/run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN {printf "%.1f", (end - start) / 1e9}'); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$dir/run.log; then \
+	    result=PASS; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-10s %-5s %5s s  %s\n' $$name $$result $$seconds "$$(grep -m 1 '^BENCH' $$dir/run.log)"; \
+	  if [ $$result = FAIL ]; then \
+	    grep -m 8 -e '^ERROR' -e '^FATAL' -e '^FAIL' -e ': error:' $$dir/run.log | sed 's/^/    /'; \
+	    echo "    exit status $$status, log in $$dir/run.log"; \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: unit

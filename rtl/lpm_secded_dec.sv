@@ -37,7 +37,7 @@ module lpm_secded_dec #(
     check = code[K+R-1:K];
     for (int i = 0; i < K; i++) begin
       for (int j = 0; j < R; j++) begin
-        if ((data_position(i) >> j) & 1) begin
+        if (((data_position(i) >> j) & 1) != 0) begin
           check[j] = check[j] ^ code[i];
         end
       end

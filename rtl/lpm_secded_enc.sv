@@ -32,7 +32,7 @@ module lpm_secded_enc #(
     hamming = '0;
     for (int i = 0; i < K; i++) begin
       for (int j = 0; j < R; j++) begin
-        if ((data_position(i) >> j) & 1) begin
+        if (((data_position(i) >> j) & 1) != 0) begin
           hamming[j] = hamming[j] ^ data[i];
         end
       end

@@ -167,7 +167,6 @@ module lpm_setup_command
 
   // cell update
   logic [1:0]         lane;
-  logic [5:0]         position;
   logic [2:0][13:0]   lane_cell;
   logic [2:0][9:0]    cell_slot;
   logic [2:0][3:0]    degree;
@@ -226,11 +225,17 @@ module lpm_setup_command
   // ==========================================================================
 
   assign lane     = hash_q[0][8:7];
-  assign position = 6'd14 * {4'd0, lane};
 
+  // Lanes are selected with constant part-selects: a variable part-select
+  // write was read by the mutant tool's front end as an out-of-range shift.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      lane_cell[t] = words[t][position +: 14];
+      lane_cell[t] = words[t][13:0];
+      for (int l = 1; l < 4; l++) begin
+        if (lane == 2'(l)) begin
+          lane_cell[t] = words[t][14*l +: 14];
+        end
+      end
       cell_slot[t] = lane_cell[t][13:4];
       degree[t]    = lane_cell[t][3:0];
       free[t]      = (degree[t] == 4'd0);
@@ -249,13 +254,17 @@ module lpm_setup_command
     for (int t = 0; t < 3; t++) begin
       words_insert[t] = words[t];
       words_delete[t] = words[t];
-      if (first_free == 2'(t)) begin
-        words_insert[t][position +: 14] = {slot_new, degree[t] + 4'd1};
-      end else begin
-        words_insert[t][position +: 14] = {cell_slot[t], degree[t] + 4'd1};
-      end
-      if (degree[t] != 4'd0) begin
-        words_delete[t][position +: 14] = {cell_slot[t], degree[t] - 4'd1};
+      for (int l = 0; l < 4; l++) begin
+        if (lane == 2'(l)) begin
+          if (first_free == 2'(t)) begin
+            words_insert[t][14*l +: 14] = {slot_new, degree[t] + 4'd1};
+          end else begin
+            words_insert[t][14*l +: 14] = {cell_slot[t], degree[t] + 4'd1};
+          end
+          if (degree[t] != 4'd0) begin
+            words_delete[t][14*l +: 14] = {cell_slot[t], degree[t] - 4'd1};
+          end
+        end
       end
     end
   end
