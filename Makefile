@@ -331,7 +331,7 @@ include tools/equiv.mk
 # cheapest start first. A step after the flow holds the flow's stamps as
 # they are, so that two steps never rewrite one stamp at the same time.
 CI_BUILD          := build/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_JOBS           := 3
 CI_THREADS        := 5
 CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top
@@ -482,7 +482,10 @@ define own_views
 	    $(LAYOUT) scripts/level_views.tcl > $$views/views.log 2>&1 || \
 	    { tail -n 5 $$views/views.log; exit 1; }; \
 	fi; \
-	awk '$$1 == "database" || $$1 == "parasitics" {print "$(1): " $$0}' $$views/views.txt
+	awk '$$1 == "database" || $$1 == "parasitics" {print "$(1): " $$0}' $$views/views.txt; \
+	for stage in $(2)/[0-9]*_*.odb; do \
+	  if [ $$stage -nt $$db ]; then echo "$(1): note: $$stage is newer, the level is being rebuilt"; fi; \
+	done
 endef
 
 own-views-partition:
