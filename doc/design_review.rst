@@ -31,8 +31,8 @@ the runs that cover them are listed in the following table.
      - serious
      - Capacity is 12,288 entries sharing 8,192 leaves.  Software shares
        identical leaf runs and refuses a route when leaves run out.
-     - ``+test=fill``
-     - planned
+     - ``+test=fill`` (long run)
+     - passed in the four-state simulator, 5.3 million cycles; not among the short runs
    * - R2
      - Keys (T0:1, T1:5, T2:9), (T0:3, T1:5, T2:7) and (T0:3, T1:6, T2:8)
        peel in round 1 in that order.  A replay of round 1 in scan order sets
@@ -40,8 +40,8 @@ the runs that cover them are listed in the following table.
        wrong slot.  Random full lanes lost about 91 of 256 keys this way.
      - serious
      - Assign replays the peel in exactly the reverse order (section 4.4).
-     - ``model/test_lpm_model.py``, ``+test=rebuild``
-     - planned
+     - ``model/test_lpm_model.py``, setup unit bench, ``+test=rebuild``
+     - passed
    * - R3
      - The scratch SRAMs are single-port with 240 ps read data, so a partner
        read at one edge is written at the next, and two cells of one scan
@@ -50,8 +50,8 @@ the runs that cover them are listed in the following table.
      - One table is scanned at a time.  Partner updates are read then
        written with forwarding, and the scan stalls while a write is pending
        (section 4.5).
-     - ``+test=rebuild``, ``+test=workload``
-     - planned
+     - setup unit bench, ``+test=rebuild``, ``+test=workload``
+     - passed
    * - R4
      - The filter SRAM has no write mask and holds two entries a word, so a
        write of slot 0x2A rewrites slot 0x2B with a clean codeword and loses
@@ -60,7 +60,7 @@ the runs that cover them are listed in the following table.
      - Each filter write is a read-modify-write that copies the other
        half's codeword as read.
      - ``+test=review``
-     - planned
+     - passed
    * - R5
      - A delete of a key that is not indexed (a rejected insert, or a second
        delete) decrements cells it never incremented.  A cell held only by
@@ -70,7 +70,7 @@ the runs that cover them are listed in the following table.
      - DELETE acts only on a non-empty entry that holds its key.  ENTRY may
        not change a key or fill an empty entry.
      - ``+test=review``
-     - planned
+     - passed
    * - R6
      - An insert's read-modify-write of an index word with a double error
        re-encodes the bad data, and about six keys of other lanes then
@@ -80,7 +80,7 @@ the runs that cover them are listed in the following table.
        it and raises the interrupt.  An index word also starts a rebuild.
        ECC_INJECT flips one or two bits of the next write of a chosen class.
      - ``+test=ecc``
-     - planned
+     - passed
    * - R7
      - At SS in RVT the leaf stage needs about 594 ps of logic against
        615 ps after the SRAM read, before 35 to 60 ps of wire.  The filter
@@ -90,7 +90,7 @@ the runs that cover them are listed in the following table.
        E12, the leaf SRAMs' read-data pins towards the ``rs_`` flops
        (section 3.2).
      - placed-timing report of each SRAM read stage
-     - planned
+     - met at placement; routed timing open
    * - R8
      - Insert A reads index word 17 of table 0 in one idle slot and insert B
        in the next.  A writes the word, then B writes its stale copy, and
@@ -98,7 +98,7 @@ the runs that cover them are listed in the following table.
      - minor
      - Commands run one at a time.
      - ``+test=review``
-     - planned
+     - passed
    * - R9
      - A bit flip in scratch during peel, assign or write-back enters the
        index as a valid codeword and gives wrong shadow slots.
@@ -106,7 +106,7 @@ the runs that cover them are listed in the following table.
      - From assign on, each cell has its own (20,14) code.  A flip during
        gather or peel stays undetected and is a known weakness.
      - ``+test=ecc``
-     - planned
+     - passed
    * - R10
      - A stride change from 2 to 3 on a live group makes 10.1.64.1 read the
        leaf of 10.1.128.0/17.  A new base or seed makes every key miss, and a
@@ -114,8 +114,8 @@ the runs that cover them are listed in the following table.
      - minor
      - Base, stride and seeds are written only while the group is disabled
        (``apb_slverr`` otherwise).  Priority follows the base in hardware.
-     - ``+test=review``
-     - planned
+     - ``+test=review``, top unit bench
+     - passed
    * - R11
      - About 6% of attempts fail on two keys that share all three cells.
        With a seed XORed into a linear hash, each reseed relabels the same
@@ -123,14 +123,14 @@ the runs that cover them are listed in the following table.
      - minor
      - Each seed enters its hash through a nonlinear round.
      - ``model/test_lpm_model.py``, ``+test=rebuild``
-     - planned
+     - passed
    * - R12
      - Near full load only about 35% of inserts find a free cell, and the
        insert rate and the ``upd_ready`` stall are unstated.
      - minor
      - The specification derives both (section 4.9).
      - ``+test=workload``
-     - planned
+     - passed
    * - S1
      - One stride-4 group of 1,024 /16 routes with distinct next hops takes
        8 leaves an entry, all 8,192 leaves.
@@ -138,16 +138,16 @@ the runs that cover them are listed in the following table.
      - A single-leaf flag in key bit 31-B, outside the compare and the hash,
        forces the popcount to zero.  The leaf holds the length as an offset
        from the base, so groups share leaves.
-     - ``+test=fill``, ``model/test_lpm_model.py``
-     - planned
+     - ``model/test_lpm_model.py``, partition unit bench, ``+test=basic``
+     - passed
    * - S2
      - A rebuild gathers 16 keys into one cell, the 4-bit degree wraps to 0,
        and a later insert takes the cell as free and breaks those keys.
      - serious
      - A gathered count that would pass 15 fails the attempt, which reseeds
        and retries.
-     - ``+test=rebuild``, ``model/test_lpm_model.py``
-     - planned
+     - ``model/test_lpm_model.py``, setup unit bench, ``+test=rebuild``
+     - passed
    * - S3
      - A rebuild started by an insert is abandoned.  The entry stays in the
        filter but not in the index, and a later delete of it decrements
@@ -155,24 +155,24 @@ the runs that cover them are listed in the following table.
      - serious
      - Whenever a rebuild started by an INSERT ends without a new index, the
        entry is emptied without touching degrees and the insert is rejected.
-     - ``+test=review``, ``model/test_lpm_model.py``
-     - planned
+     - ``model/test_lpm_model.py``, setup unit bench, ``+test=ecc``
+     - passed
    * - S4
      - A filter entry or leaf that reads as uncorrectable cannot be
        rewritten, because each write first reads the word and aborts.
      - serious
      - LEAF writes do not read the old word.  ENTRY may replace an
        uncorrectable entry with software's copy, degrees unchanged.
-     - ``+test=ecc``
-     - planned
+     - setup unit bench, ``+test=ecc``
+     - passed
    * - S5
      - Seeds written while a group is disabled but still holds entries
        leave its index wrong for every key once it is enabled again.
      - minor
      - Seeds are written only while the group is disabled, empty and not
        being rebuilt (``apb_slverr`` otherwise).
-     - ``+test=review``
-     - planned
+     - ``model/test_lpm_model.py``, ``+test=review``, top unit bench
+     - passed
    * - S6
      - An uncorrectable scratch cell is met in write-back.  Stopping leaves
        a half-written index, and writing a re-encoded guess gives silent
@@ -181,5 +181,10 @@ the runs that cover them are listed in the following table.
      - The index word is written with an uncorrectable code, the write-back
        finishes, the seeds switch and a new rebuild starts.  Lookups that read
        the word give ``rs_error`` until it completes.
-     - ``+test=ecc``
-     - planned
+     - setup unit bench, ``+test=ecc``
+     - passed
+
+The status is that of the sign-off command's bench check on the seven short
+runs, the unit benches (``make unit``) and the model's tests, run at the
+commit that added this column.  The long run ``+test=fill`` ran in the
+four-state simulator only.
