@@ -11,6 +11,7 @@ module lpm_reset_sync (
 
   logic meta;
   logic held;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -22,7 +23,20 @@ module lpm_reset_sync (
     end
   end
 
-  // scan controls the reset directly in test mode
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // Scan controls the reset directly in test mode.  The bypass is built from
+  // kit cells because synthesis otherwise adds a consensus term through which
+  // the raw reset reaches every reset pin as a timed release path.
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (held),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

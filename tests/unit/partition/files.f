@@ -15,4 +15,6 @@ rtl/lpm_partition.sv
 tb/macros/fakeram7_128x64.v
 tb/macros/fakeram_256x128.v
 tb/cells/ICGx1_ASAP7_75t_R.v
+tb/cells/AO22x1_ASAP7_75t_R.v
+tb/cells/INVx1_ASAP7_75t_R.v
 tests/unit/partition/tb_partition.sv

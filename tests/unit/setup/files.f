@@ -22,4 +22,6 @@ rtl/lpm_setup_command.sv
 rtl/lpm_setup.sv
 tb/macros/fakeram_256x64.v
 tb/cells/ICGx1_ASAP7_75t_R.v
+tb/cells/AO22x1_ASAP7_75t_R.v
+tb/cells/INVx1_ASAP7_75t_R.v
 tests/unit/setup/tb_setup.sv

@@ -5,6 +5,8 @@
 tests/unit/top/tb_pkg.sv
 rtl/lpm_pkg.sv
 tb/cells/ICGx1_ASAP7_75t_R.v
+tb/cells/AO22x1_ASAP7_75t_R.v
+tb/cells/INVx1_ASAP7_75t_R.v
 tb/macros/fakeram7_2048x39.v
 rtl/lpm_sync.sv
 rtl/lpm_reset_sync.sv

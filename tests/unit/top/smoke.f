@@ -4,6 +4,8 @@
 
 rtl/lpm_pkg.sv
 tb/cells/ICGx1_ASAP7_75t_R.v
+tb/cells/AO22x1_ASAP7_75t_R.v
+tb/cells/INVx1_ASAP7_75t_R.v
 tb/macros/fakeram7_128x64.v
 tb/macros/fakeram7_2048x39.v
 tb/macros/fakeram_256x128.v
