@@ -258,7 +258,9 @@ Commands are carried out one at a time, in order.  Each uses idle slots only.
 
 The other half of a filter word is rewritten with its codeword unchanged.  An
 uncorrectable read in a command aborts it without writing, increments the
-log, and raises IRQ_STATUS.ecc.  An uncorrectable index word also starts a
+log, and raises IRQ_STATUS.ecc.  An aborted command, and a REBUILD command
+whose rebuild is abandoned, complete as rejected (last_result = 1, counted in
+REJECTS, IRQ_STATUS bit 1).  An uncorrectable index word also starts a
 rebuild of the group.
 
 A write becomes visible to a lookup whose ``lk_valid`` comes after the cycle in

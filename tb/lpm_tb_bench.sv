@@ -173,6 +173,17 @@ logic [9:0]  tag;
     bit            seeds_note_done    = 0;
     logic [35:0]   seed_readback [GROUPS][3];
 
+    // lookups aimed at the routes of one group, and slots asked for by a directed case
+    bit [41:0]     focus_routes [$];
+    int            focus_index        = 0;
+    int            directed_slots [$];
+
+    // IRQ_STATUS.abandon cleared since the last rebuild that may have been abandoned
+    bit            abandon_clear      = 1;
+
+    // an error was injected since the last core reset
+    bit            ecc_injected       = 0;
+
     function new(virtual lpm_tb_clocks clocks);
       real value;
       this.clocks = clocks;
@@ -205,6 +216,19 @@ endfunction
       $display("NOTE cycle %0d: %s", cycle, text);
     endfunction
 
+    // Lookup source and command gaps. The simulator drops an assignment to a
+    // member that is followed by a loop around a waiting task call and then by
+    // another assignment, so these settings go through function calls.
+    function void lookups_set(int mode, int density, int round_robin);
+      lk_mode        = mode;
+      lk_density     = density;
+      lk_round_robin = round_robin;
+    endfunction
+
+    function void gaps_set(int most);
+      upd_gap_max = most;
+    endfunction
+
     function logic [35:0] pick_key();
       int          choice;
       bit [41:0]   route;
@@ -212,6 +236,13 @@ endfunction
       logic [31:0] address;
       logic [3:0]  vrf;
       choice = $urandom_range(0, 99);
+      if (focus_routes.size() > 0 && choice < lk_round_robin) begin
+        focus_index = (focus_index + 1) % focus_routes.size();
+        route   = focus_routes[focus_index];
+        length  = int'(route[41:36]);
+        address = (route[31:0] & prefix_mask(length)) | ($urandom() & ~prefix_mask(length));
+        return {route[35:32], address};
+      end
       if (sw.route_count() > 0 && choice < lk_round_robin) begin
         lk_rr_index = (lk_rr_index + 1) % sw.route_count();
         route   = sw.route_list[lk_rr_index];
@@ -584,6 +615,9 @@ if (!entry.valid) begin
       apb_transfer(1'b1, address, data, unused, slverr, waits, aborted);
       if (aborted || slverr) begin
         fail($sformatf("write of %08h to %03h: slverr %0d aborted %0d", data, address, slverr, aborted));
+      end
+      if (address == REG_IRQ_STATUS && data[IRQ_ABANDON]) begin
+        abandon_clear = 1'b1;
       end
     endtask
 
@@ -1024,6 +1058,12 @@ seed_readback[group][table_index] = readback[table_index];
         sb.revert();
         status = 2;
       end
+      if (rebuilt && result == RESULT_DONE && abandon_clear) begin
+        irq_expect(IRQ_ABANDON, 1'b0, "insert rebuilt with a new index");
+      end
+      if (rebuilt && result != RESULT_DONE) begin
+        abandon_clear = 1'b0;
+      end
       if (rebuilt) begin
         seeds_refresh(group, result != RESULT_DONE);
       end
@@ -1257,6 +1297,9 @@ seed_readback[group][table_index] = readback[table_index];
       error_any         = 1'b0;
       error_index_active = 1'b0;
       error_keys.delete();
+      focus_routes.delete();
+      abandon_clear     = 1'b1;
+      ecc_injected      = 1'b0;
     endfunction
 
     // rst_n changes just after a falling edge of clk, so the port engine sees
@@ -1330,6 +1373,7 @@ seed_readback[group][table_index] = readback[table_index];
     task ecc_arm(int class_index, bit double_error);
       logic [31:0] value;
       value = {28'd0, double_error, 2'(class_index), 1'b1};
+      ecc_injected = 1'b1;
       reg_write(REG_ECC_INJECT, value);
       reg_expect(REG_ECC_INJECT, value, "ECC_INJECT after arming");
     endtask
@@ -1367,14 +1411,7 @@ seed_readback[group][table_index] = readback[table_index];
 
       vrf_pool = '{4'd0, 4'd1, 4'd2, 4'd7};
       power_on_reset();
-      reg_expect(REG_FENCE_COUNT, 0, "FENCE_COUNT after reset");
-      reg_expect(REG_INSERTS, 0, "INSERTS after reset");
-      reg_expect(REG_REJECTS, 0, "REJECTS after reset");
-      reg_expect(REG_REBUILDS, 0, "REBUILDS after reset");
-      reg_read(REG_STATUS, value);
-      if (value[1:0] !== 2'b01) begin
-        fail($sformatf("STATUS %08h after the clear, expected ready and not busy", value));
-      end
+      registers_reset_check("after the power-on reset");
 
       configure_all_groups();
       for (int group = 0; group < GROUPS; group++) begin
@@ -1553,6 +1590,60 @@ seed_readback[group][table_index] = readback[table_index];
       end
       lookups_drain();
       lookups_counter_check("LOOKUPS at rest");
+      ecc_logs_clean("at rest");
+    endtask
+
+    // every ECC log reads zero while nothing was injected since the core reset
+    task ecc_logs_clean(string what);
+      if (ecc_injected) begin
+        return;
+      end
+      for (int class_index = CLASS_INDEX; class_index <= CLASS_SCRATCH; class_index++) begin
+        for (int offset = 0; offset < 16; offset += 4) begin
+          reg_expect(ecc_reg(class_index, 12'(offset)), 0, $sformatf("%s: ECC log of class %0d, word %0d", what,
+                                                                        class_index, offset / 4));
+        end
+      end
+      irq_expect(IRQ_ECC, 1'b0, what);
+    endtask
+
+    // every register at its reset value once the clear is done, with no command sent
+    task registers_reset_check(string what);
+      reg_expect(REG_ID, ID_VALUE, {what, ": ID"});
+      reg_expect(REG_STATUS, 32'h1, {what, ": STATUS"});
+      for (logic [11:0] address = REG_IRQ_STATUS; address <= REG_REBUILD_CYCLES; address += 12'h4) begin
+        reg_expect(address, 0, $sformatf("%s: register %03h", what, address));
+      end
+      lookups_counter_check({what, ": LOOKUPS"});
+      for (int class_index = CLASS_INDEX; class_index <= CLASS_SCRATCH; class_index++) begin
+        for (int offset = 0; offset < 16; offset += 4) begin
+          reg_expect(ecc_reg(class_index, 12'(offset)), 0, $sformatf("%s: ECC log of class %0d, word %0d", what,
+                                                                        class_index, offset / 4));
+        end
+      end
+      reg_expect(REG_ECC_INJECT, 0, {what, ": ECC_INJECT"});
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int offset = 0; offset < 32; offset += 4) begin
+          reg_expect(group_reg(group, 12'(offset)), 0, $sformatf("%s: register %0d of group %0d", what, offset / 4,
+                                                                     group));
+        end
+      end
+    endtask
+
+    // values that a reset must clear, in every group and control register
+    task registers_preset();
+      for (int group = 0; group < GROUPS; group++) begin
+        logic [35:0] seeds [3];
+        for (int table_index = 0; table_index < 3; table_index++) begin
+          seeds[table_index] = {4'($urandom_range(1, 15)), 32'($urandom())};
+        end
+        seeds_write(group, seeds);
+        reg_write(group_reg(group, GROUP_CTRL), ctrl_value(1 + group, 2 + group % 3, 1'b0));
+        reg_expect(group_reg(group, GROUP_CTRL), ctrl_value(1 + group, 2 + group % 3, 1'b0), "GROUP_CTRL preset");
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      reg_write(REG_ECC_INJECT, {28'd0, 1'b1, 2'(CLASS_LEAF), 1'b1});
+      ecc_injected = 1'b1;
     endtask
 
     // enable or disable a group: its routes come and go together
@@ -1609,8 +1700,7 @@ seed_readback[group][table_index] = readback[table_index];
       group = sw.group_of(25);
 
       // preload at a light lookup rate
-      lk_mode    = LK_RANDOM;
-      lk_density = 40;
+      lookups_set(LK_RANDOM, 40, lk_round_robin);
       for (int count = 0; count < 120; count++) begin
         route_add_random($urandom_range(0, GROUPS - 1), status);
       end
@@ -1633,7 +1723,7 @@ seed_readback[group][table_index] = readback[table_index];
       start_cycle     = cycle;
       start_results   = results_seen;
       rebuild_inserts = 0;
-      upd_gap_max     = 8;
+      gaps_set(8);
       commands = 0;
       while (1) begin
         int choice;
@@ -1723,6 +1813,7 @@ seed_readback[group][table_index] = readback[table_index];
       bit          seen;
       bit          refused_checked;
       rebuilds_sample(earlier);
+      reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_ABANDON);
       command_push(beat_simple(OP_REBUILD, group), '0, 1, WINDOW_NONE);
       wait_beats_sent();
       seen            = 1'b0;
@@ -1765,6 +1856,9 @@ seed_readback[group][table_index] = readback[table_index];
         fail($sformatf("REBUILD of group %0d: last_result %0d", group, result));
         reg_read(REG_REJECTS, value);
         rejects_expected = int'(value);
+        abandon_clear    = 1'b0;
+      end else begin
+        irq_expect(IRQ_ABANDON, 1'b0, $sformatf("REBUILD of group %0d with a new index", group));
       end
       if (probe && !seen) begin
         fail("STATUS never showed the rebuild");
@@ -1785,26 +1879,50 @@ seed_readback[group][table_index] = readback[table_index];
       int          status;
       int          earlier;
       int          count;
+      int          saved;
       rebuilds_sample(earlier);
       foreach (keys[index]) begin
-        route_add(keys[index][35:32], keys[index][31:0], sw.base[group], random_nexthop(), status);
+        int slot_hint;
+        slot_hint = index < directed_slots.size() ? directed_slots[index] : -1;
+        route_add(keys[index][35:32], keys[index][31:0], sw.base[group], random_nexthop(), status, slot_hint);
         if (status != 0) begin
           fail($sformatf("%s: insert of %09h refused or rejected", what, keys[index]));
+        end else if (slot_hint >= 0 && int'(sw.entries[sw.entry_id(group, keys[index])].slot) != slot_hint) begin
+          fail($sformatf("bench: %s: key %09h did not get slot %03h", what, keys[index], slot_hint));
         end
       end
+      directed_slots.delete();
       rebuilds_sample(count);
       if (count != earlier) begin
         fail($sformatf("%s: the inserts started a rebuild, so the planned seeds are lost", what));
         rebuilds_known = count;
         return;
       end
+
+      // the group's keys in most lookups, so that the write-back window sees each of them
+      saved          = lk_round_robin;
+      lk_round_robin = 90;
+      focus_on(group);
       forced_rebuild(group, 1'b0);
+      focus_routes.delete();
+      lk_round_robin = saved;
       if (rebuilds_known - count != attempts_expected) begin
         fail($sformatf("%s: %0d rebuild attempts, expected %0d", what, rebuilds_known - count, attempts_expected));
       end
       lookup_all_routes();
       note($sformatf("%s: %0d keys in group %0d, %0d attempts", what, keys.size(), group, rebuilds_known - count));
     endtask
+
+    // lookups drawn in turn from the routes of one group
+    function void focus_on(int group);
+      focus_routes.delete();
+      focus_index = 0;
+      foreach (sw.route_list[index]) begin
+        if (sw.group_of(int'(sw.route_list[index][41:36])) == group) begin
+          focus_routes.push_back(sw.route_list[index]);
+        end
+      end
+    endfunction
 
     task directed_rebuilds();
       logic [35:0] seeds [3];
@@ -1815,6 +1933,7 @@ seed_readback[group][table_index] = readback[table_index];
       int          lane;
       int          word;
       int          count;
+      int          status;
 
       // a gathered cell count of 16: the first attempt fails, the second succeeds
       configure_group(0, 20, 1);
@@ -1869,6 +1988,63 @@ seed_readback[group][table_index] = readback[table_index];
       end else begin
         directed_rebuild("consecutive peels on one partner cell", 3, keys, 1);
       end
+
+      // Two peel rounds: a and c share their table 1 and table 2 cells, b and e
+      // their table 1 cell. Only b and e peel in the first round, in table 2,
+      // which frees the table 0 cells of a and c for the second round. The slots
+      // of b and e give their table 2 cells a value with bit 1 set.
+      configure_group(8, 23, 1);
+      rebuilds_sample(count);
+      lfsr_seeds(count + 1, seeds);
+      begin
+        logic [35:0] found [4];
+        int          cells_a [3];
+        int          cells_b [3];
+        int          cells_c [3];
+        int          cells_e [3];
+        bit          placed;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+          found[0] = sw.key_search(8, vrf_pool[0], seeds, -1, -1, -1, -1, 1);
+          sw.cells_with(found[0], seeds, cells_a);
+          lane     = cells_a[0] / 128;
+          found[1] = sw.key_search(8, vrf_pool[0], seeds, lane, -1, cells_a[1] % 128, cells_a[2] % 128, 2000000);
+          found[2] = sw.key_search(8, vrf_pool[0], seeds, lane, cells_a[0] % 128, -1, -1, 100000);
+          if (found[0] === '1 || found[1] === '1 || found[2] === '1) begin
+            continue;
+          end
+          sw.cells_with(found[1], seeds, cells_c);
+          sw.cells_with(found[2], seeds, cells_b);
+          found[3] = sw.key_search(8, vrf_pool[0], seeds, lane, cells_c[0] % 128, cells_b[1] % 128, -1, 2000000);
+          if (found[3] === '1) begin
+            continue;
+          end
+          sw.cells_with(found[3], seeds, cells_e);
+          placed = cells_c[0] != cells_a[0] && cells_b[1] != cells_a[1] && cells_b[2] != cells_a[2]
+                   && cells_e[2] != cells_a[2] && cells_e[2] != cells_b[2];
+        end
+        if (!placed) begin
+          fail("no keys found for a peel of two rounds");
+        end else begin
+          int slot;
+          keys = '{found[0], found[1], found[2], found[3]};
+          directed_slots.delete();
+          while (directed_slots.size() < 4) begin
+            slot = 4 * $urandom_range(0, 255) + $urandom_range(0, 1);
+            if (directed_slots.size() >= 2) begin
+              slot = slot + 2;
+            end
+            if (!(slot inside {directed_slots})) begin
+              directed_slots.push_back(slot);
+            end
+          end
+          directed_rebuild("peel of two rounds", 8, keys, 1);
+          for (int index = 0; index < 8; index++) begin
+            route_add_random(8, status);
+          end
+          lookup_all_routes();
+        end
+      end
     endtask
 
     task test_rebuild();
@@ -1887,9 +2063,7 @@ seed_readback[group][table_index] = readback[table_index];
       configure_group(2, 24, 3);
       group = 4;
 
-      lk_mode        = LK_RANDOM;
-      lk_density     = 40;
-      lk_round_robin = 40;
+      lookups_set(LK_RANDOM, 40, 40);
       for (int count = 0; count < 20; count++) begin
         route_add_random(9, status);
         route_add_random(2, status);
@@ -1913,11 +2087,13 @@ seed_readback[group][table_index] = readback[table_index];
       end
       lookup_all_routes();
 
-      // forced rebuilds with every key looked up throughout
+      // forced rebuilds with every key of the group looked up throughout
       lk_round_robin = 90;
+      focus_on(group);
       forced_rebuild(group, 1'b1);
       lookup_all_routes();
       forced_rebuild(group, 1'b1);
+      focus_routes.delete();
       lookup_all_routes();
 
       // deletes, then a rebuild of the thinner group
@@ -1961,9 +2137,7 @@ seed_readback[group][table_index] = readback[table_index];
       configure_group(group_index, 16, 1);
       configure_group(group_config, 8, 2);
       configure_group(0, 0, 4);
-      lk_mode        = LK_RANDOM;
-      lk_density     = 40;
-      lk_round_robin = 30;
+      lookups_set(LK_RANDOM, 40, 30);
       for (int count = 0; count < 12; count++) begin
         route_add_random(0, status);
         route_add_random(group_config, status);
@@ -2266,9 +2440,7 @@ seed_readback[group][table_index] = readback[table_index];
       group = 7;
       configure_group(group, 20, 1);
       configure_group(1, 12, 3);
-      lk_mode        = LK_RANDOM;
-      lk_density     = 40;
-      lk_round_robin = 20;
+      lookups_set(LK_RANDOM, 40, 20);
       for (int index = 0; index < 50; index++) begin
         route_add_random(group, status);
         route_add_random(1, status);
@@ -2440,6 +2612,7 @@ seed_readback[group][table_index] = readback[table_index];
           fail("a rebuild meeting an uncorrectable entry was not counted");
         end
         irq_expect(IRQ_ABANDON, 1'b1, "rebuild meeting an uncorrectable entry");
+        abandon_clear = 1'b0;
         seeds_read(group, seeds_after);
         for (int table_index = 0; table_index < 3; table_index++) begin
           if (seeds_after[table_index] !== seeds_before[table_index]) begin
@@ -2558,6 +2731,10 @@ seed_readback[group][table_index] = readback[table_index];
       end
       seeds_refresh(group, 1'b0);
       lookup_all_routes();
+      lk_mode = LK_OFF;
+      ecc_every_group();
+      lk_mode = LK_RANDOM;
+      lookup_all_routes();
 
       lk_mode        = LK_OFF;
       lk_round_robin = 0;
@@ -2565,6 +2742,62 @@ seed_readback[group][table_index] = readback[table_index];
       command_done(result);
       lookup_all_routes();
       basic_counters_check();
+    endtask
+
+    // a single index error and a single filter error in every group, each removed by a delete
+    task ecc_every_group();
+      int          bases   [GROUPS] = '{24, 12, 26, 27, 29, 30, 16, 20, 22, 32, 8, 19};
+      int          strides [GROUPS] = '{2, 3, 1, 2, 1, 2, 3, 1, 2, 1, 4, 1};
+      int          status;
+      int          corrected;
+      int          uncorrectable;
+      logic [31:0] address;
+      logic [31:0] syndrome;
+      logic [3:0]  vrf;
+      logic [31:0] prefix;
+      int          length;
+      logic [35:0] masked;
+      logic [35:0] key;
+      int          cells [3];
+      logic [31:0] addresses [3];
+      entry_t      entry;
+      localparam int LOOKS = 8;
+
+      for (int group = 0; group < GROUPS; group++) begin
+        if (!sw.enabled[group]) begin
+          configure_group(group, bases[group], strides[group]);
+        end
+        for (int class_index = CLASS_INDEX; class_index <= CLASS_FILTER; class_index++) begin
+          string what;
+          what = $sformatf("%s single error in group %0d", class_index == CLASS_INDEX ? "index" : "filter", group);
+          if (!route_find(group, 1'b0, vrf, prefix, length)) begin
+            fail($sformatf("%s: no route found", what));
+            continue;
+          end
+          masked = sw.masked_of(group, {vrf, prefix});
+          key    = {vrf, prefix};
+          sw.cells_of(group, masked, cells);
+          ecc_read(class_index, corrected, uncorrectable, address, syndrome);
+          ecc_arm(class_index, 1'b0);
+          route_add(vrf, prefix, length, 16'h6000 + 16'(2 * group + class_index), status);
+          ecc_disarmed(what);
+          if (status != 0) begin
+            fail($sformatf("%s: insert of %09h not done", what, masked));
+            continue;
+          end
+          entry = sw.entries[sw.entry_id(group, masked)];
+          for (int table_index = 0; table_index < 3; table_index++) begin
+            addresses[table_index] = class_index == CLASS_INDEX
+                                   ? index_error_address(group, table_index, cells[table_index] % 128)
+                                   : filter_error_address(group, int'(entry.slot));
+          end
+          lookup_key_times(key, LOOKS);
+          ecc_counts_expect(class_index, corrected, uncorrectable, LOOKS, class_index == CLASS_INDEX ? 3 * LOOKS : LOOKS, 0,
+                            0, SYNDROME_SINGLE, 1'b1, addresses[0], addresses[1], addresses[2], what);
+          route_delete(vrf, prefix, length, status);
+          lookup_key_times(key, 2);
+        end
+      end
     endtask
 
     // ========================================================================
@@ -2727,6 +2960,7 @@ seed_readback[group][table_index] = readback[table_index];
       wait_clear_done("rst_n sweep");
 
       // both together at every third cycle of an access, released in three ways
+      registers_preset();
       for (int offset = 0; offset <= handshake; offset++) begin
         fork
           begin
@@ -2775,6 +3009,7 @@ seed_readback[group][table_index] = readback[table_index];
         cycles($urandom_range(0, 40));
       end
       wait_clear_done("both resets");
+      registers_reset_check("after both resets");
 
       // the engine works normally afterwards
       lk_mode = LK_RANDOM;
