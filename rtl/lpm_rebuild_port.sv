@@ -318,9 +318,18 @@ module lpm_rebuild_port (
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // the checks start once a reset has been seen, since state is unknown before
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checking) begin
       if (push_update && push_write) begin
         $error("lpm_rebuild_port: update and scan write in one cycle");
       end

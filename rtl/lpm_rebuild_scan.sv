@@ -436,9 +436,18 @@ module lpm_rebuild_scan (
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // the checks start once a reset has been seen, since state is unknown before
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checking) begin
       if (any_fault) begin
         $error("lpm_rebuild_scan: partner cell already peeled or count out of range");
       end

@@ -587,6 +587,15 @@ module lpm_setup
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // the checks start once a reset has been seen, since state is unknown before
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Read data must come back with the E9 capture: the operation is taken
   // at E2 and its data is at E9, seven edges later.
   logic [READ_DELAY:1] read_line;
@@ -597,7 +606,7 @@ module lpm_setup
     end else begin
       read_line <= {read_line[READ_DELAY-1:1],
                     op_fire && !op_leaf && ((op_code == OP_IDX_READ) || (op_code == OP_FLT_READ))};
-      if (rd_valid != read_line[READ_DELAY]) begin
+      if (checking && (rd_valid != read_line[READ_DELAY])) begin
         $error("lpm_setup: read data not at E9 of its operation");
       end
     end
@@ -606,7 +615,7 @@ module lpm_setup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (op_valid && lk_valid_e1) begin
+      if (checking && op_valid && lk_valid_e1) begin
         $error("lpm_setup: operation in a lookup slot");
       end
     end

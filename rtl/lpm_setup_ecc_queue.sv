@@ -74,9 +74,18 @@ module lpm_setup_ecc_queue (
   end
 
 `ifndef SYNTHESIS
+  // the checks start once a reset has been seen, since state is unknown before
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checking) begin
       if (load && !empty) begin
         $error("lpm_setup_ecc_queue: events loaded over pending ones");
       end
