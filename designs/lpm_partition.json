@@ -67,7 +67,13 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=rebuild",
+      "+test=review",
+      "+test=ecc",
+      "+test=reset",
+      "+test=reset +seed=2 +period_ns=1.37"
     ]
   },
   "spec": "doc/partition.rst",

@@ -2414,6 +2414,79 @@ seed_readback[group][table_index] = readback[table_index];
       return {20'd0, partition, local_group, 1'b0, 1'(slot >> 9), 8'(slot >> 1)};
     endfunction
 
+    // index, double error: flagged, and a command reading it rebuilds the group
+    task index_double_error(int group);
+      int          status;
+      int          result;
+      int          corrected;
+      int          uncorrectable;
+      logic [31:0] address;
+      logic [31:0] syndrome;
+      logic [3:0]  vrf;
+      logic [31:0] prefix;
+      int          length;
+      logic [35:0] key;
+      logic [35:0] masked;
+      int          cells [3];
+      int          count;
+      int          earlier;
+      entry_t      entry;
+      logic [31:0] addresses [3];
+      localparam int LOOKS = 20;
+
+      lk_mode = LK_OFF;
+      void'(route_find(group, 1'b0, vrf, prefix, length));
+      masked = sw.masked_of(group, {vrf, prefix});
+      sw.cells_of(group, masked, cells);
+      for (int table_index = 0; table_index < 3; table_index++) begin
+        addresses[table_index]          = index_error_address(group, table_index, cells[table_index] % 128);
+        error_index_word[table_index]   = cells[table_index] % 128;
+      end
+      error_index_group  = group;
+      index_cells_note(group, masked);
+      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
+      ecc_arm(CLASS_INDEX, 1'b1);
+      error_index_active = 1'b1;
+      route_add(vrf, prefix, length, 16'h2222, status);
+      ecc_disarmed("index double");
+      key = {vrf, prefix};
+      error_keys.push_back(key);
+      lookup_key_times(key, LOOKS);
+      ecc_counts_expect(CLASS_INDEX, corrected, uncorrectable, 0, 0, LOOKS, 3 * LOOKS, SYNDROME_DOUBLE, 1'b1, addresses[0],
+                        addresses[1], addresses[2], "index double error");
+      irq_expect(IRQ_ECC, 1'b1, "index double error");
+      error_keys.delete();
+      lk_mode = LK_RANDOM;
+      lookup_all_routes();
+
+      // a delete of the key meets the word: aborted, and the group is rebuilt
+      entry = sw.entries[sw.entry_id(group, masked)];
+      rebuilds_sample(earlier);
+      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      command_push(beat_entry(OP_DELETE, group, int'(entry.slot), sw.stored_key(group, entry)), '0, 1, WINDOW_NONE);
+      command_done(result);
+      if (result != 1) begin
+        fail($sformatf("delete meeting an uncorrectable index word: last_result %0d, expected 1", result));
+      end
+      rejects_expected++;
+      rebuilds_sample(count);
+      rebuilds_known = count;
+      if (count == earlier) begin
+        fail("an uncorrectable index word met by a delete started no rebuild");
+      end
+      irq_expect(IRQ_ECC, 1'b1, "delete meeting an uncorrectable index word");
+      reg_read(ecc_reg(CLASS_INDEX, ECC_UNCORR), address);
+      if (int'(address) <= uncorrectable) begin
+        fail("the delete's uncorrectable index read was not counted");
+      end
+      seeds_refresh(group, 1'b0);
+      error_index_active = 1'b0;
+      lookup_all_routes();
+      route_delete(vrf, prefix, length, status);
+      lookup_all_routes();
+    endtask
+
     task test_ecc();
       int          status;
       int          result;
@@ -2475,54 +2548,7 @@ seed_readback[group][table_index] = readback[table_index];
       lk_mode = LK_RANDOM;
       lookup_all_routes();
 
-      // index, double error: flagged, and a command reading it rebuilds the group
-      lk_mode = LK_OFF;
-      void'(route_find(group, 1'b0, vrf, prefix, length));
-      masked = sw.masked_of(group, {vrf, prefix});
-      sw.cells_of(group, masked, cells);
-      for (int table_index = 0; table_index < 3; table_index++) begin
-        addresses[table_index]          = index_error_address(group, table_index, cells[table_index] % 128);
-        error_index_word[table_index]   = cells[table_index] % 128;
-      end
-      error_index_group  = group;
-      index_cells_note(group, masked);
-      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
-      ecc_arm(CLASS_INDEX, 1'b1);
-      error_index_active = 1'b1;
-      route_add(vrf, prefix, length, 16'h2222, status);
-      ecc_disarmed("index double");
-      key = {vrf, prefix};
-      error_keys.push_back(key);
-      lookup_key_times(key, LOOKS);
-      ecc_counts_expect(CLASS_INDEX, corrected, uncorrectable, 0, 0, LOOKS, 3 * LOOKS, SYNDROME_DOUBLE, 1'b1, addresses[0],
-                        addresses[1], addresses[2], "index double error");
-      irq_expect(IRQ_ECC, 1'b1, "index double error");
-      error_keys.delete();
-      lk_mode = LK_RANDOM;
-      lookup_all_routes();
-
-      // a delete of the key meets the word: aborted, and the group is rebuilt
-      entry = sw.entries[sw.entry_id(group, masked)];
-      rebuilds_sample(earlier);
-      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
-      reg_write(REG_IRQ_STATUS, 32'h1);
-      command_push(beat_entry(OP_DELETE, group, int'(entry.slot), sw.stored_key(group, entry)), '0, 1, WINDOW_NONE);
-      command_done(result);
-      rebuilds_sample(count);
-      rebuilds_known = count;
-      if (count == earlier) begin
-        fail("an uncorrectable index word met by a delete started no rebuild");
-      end
-      irq_expect(IRQ_ECC, 1'b1, "delete meeting an uncorrectable index word");
-      reg_read(ecc_reg(CLASS_INDEX, ECC_UNCORR), address);
-      if (int'(address) <= uncorrectable) begin
-        fail("the delete's uncorrectable index read was not counted");
-      end
-      seeds_refresh(group, 1'b0);
-      error_index_active = 1'b0;
-      lookup_all_routes();
-      route_delete(vrf, prefix, length, status);
-      lookup_all_routes();
+      index_double_error(group);
 
       // filter, single error: corrected, and kept when the other half is written
       lk_mode = LK_OFF;
@@ -2733,6 +2759,9 @@ seed_readback[group][table_index] = readback[table_index];
       lookup_all_routes();
       lk_mode = LK_OFF;
       ecc_every_group();
+
+      // double index error in local group 0
+      index_double_error(0);
       lk_mode = LK_RANDOM;
       lookup_all_routes();
 
