@@ -31,9 +31,10 @@ SIM            = poppy sim --threads $(SIM_THREADS)
 
 # $(call sim_run,FILE_LIST,TOP,SEED) compiles and runs a file list from its
 # top module; sim_netlist runs a netlist on the cells' functions alone, with
-# their specify blocks off; sim_define gives the sources a text macro.
-sim_run        = $(SIM) -f $(1) --top $(2) --seed $(3)
-sim_netlist    = $(SIM) -nospecify -f $(1) --top $(2) --seed $(3)
+# their specify blocks off; sim_define gives the sources a text macro. The
+# build's threads are pinned too, since it takes every core by default.
+sim_run        = $(SIM) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+sim_netlist    = $(SIM) --build-threads $(SIM_THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
 sim_define     = +define+$(1)
 
 # sim_unit runs a unit testbench as sim_run does, with the threads of the

@@ -1,0 +1,11 @@
+# ============================================================================
+# layout_options.tcl : laypnr's own options for the flow's steps
+# ============================================================================
+
+# The stage scripts in flow/ keep to OpenROAD's commands and append these
+# lists where laypnr takes more.
+
+# Clock tree: laypnr's builder spends skew on data paths unless -max_skew
+# bounds it. The slew aim at the register pins stays under the 75 ps limit
+# at SS with room for routing, and under 60 ps at TT.
+set layout_options(cts) {-max_skew 30 -max_slew 60}
