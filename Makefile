@@ -180,10 +180,10 @@ $(PARTITION_ABSTRACT).sha: $(PARTITION)/10_fill.odb $(PARTITION)/final/lpm_parti
 
 $(TOP_ABSTRACT_FILES) $(PARTITION_ABSTRACT)/lpm_partition_tt.lib &: $(PARTITION_ABSTRACT).sha
 	@mkdir -p $(PARTITION_ABSTRACT)
-	$(lpm_partition_env) ABSTRACT_CORNER=lef $(LAYOUT) flow/abstract.tcl > $(PARTITION)/logs/7_abstract_lef.log 2>&1
+	$(lpm_partition_env) ABSTRACT_CORNER=lef $(LAYOUT) flow/abstract.tcl > $(PARTITION)/logs/13_views_lef.log 2>&1
 	for corner in ss tt ff; do \
 	  $(lpm_partition_env) ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
-	    > $(PARTITION)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
+	    > $(PARTITION)/logs/13_views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -331,7 +331,7 @@ include tools/equiv.mk
 # cheapest start first. A step after the flow holds the flow's stamps as
 # they are, so that two steps never rewrite one stamp at the same time.
 CI_BUILD          := build/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS           := 3
 CI_THREADS        := 5
 CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top
@@ -453,7 +453,7 @@ own_scan_files = { ls $(OWN_CELLS) tb/macros/*.v; \
 # $(call own_reset_files,DIR,RTL) lists the top's RTL, the SRAM models, the
 # clock gate's model and the reset bench in DIR/files.f.
 own_reset_files = { printf '%s\n' $(2); ls tb/macros/*.v; \
-                    printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.v scripts/reset_x_tb.sv; } > $(1)/files.f
+                    printf '%s\n' $(wildcard tb/cells/*.v) scripts/reset_x_tb.sv; } > $(1)/files.f
 
 # $(call own_report,LOG,LEVEL,STATUS) prints the findings of a log, and the
 # tail of one that ended without a finding, then passes the status on.
@@ -647,7 +647,7 @@ $(eval $(call own_case,chain_skip, \
   ^FAIL chain 1: the pattern arrives after [0-9]* shifts))
 
 $(eval $(call own_case,irq_no_reset, \
-  $(TOP_RTL) tests/cases/irq_no_reset.sed scripts/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tb/macros/*.v), \
+  $(TOP_RTL) tests/cases/irq_no_reset.sed scripts/reset_x_tb.sv $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
   sed -f tests/cases/irq_no_reset.sed rtl/lpm_regs.sv > $(CASES)/irq_no_reset/lpm_regs.sv && \
   ! cmp -s rtl/lpm_regs.sv $(CASES)/irq_no_reset/lpm_regs.sv && \
   $(call own_reset_files,$(CASES)/irq_no_reset,$(patsubst rtl/lpm_regs.sv,$(CASES)/irq_no_reset/lpm_regs.sv,$(TOP_RTL))) && \
@@ -730,3 +730,22 @@ unit:
 	[ $$failed -eq 0 ]
 
 .PHONY: unit
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from synthesis to GDS and views, then the sign-off command on
+# each level (partition first, since the top's check of levels reads its
+# run), then the project's own checks. Every part runs even when one before
+# it fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff
+
+signoff: all
+	+@failed=0; \
+	signoff run signoff/lpm_partition.toml --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
+	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff

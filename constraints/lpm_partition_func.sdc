@@ -76,9 +76,7 @@ set_output_delay {*}$outside -min 0   $outputs_clocked
 # partition's own synchronizer. With test mode off, the bypass mux behind
 # the synchronizer passes only the synchronized reset, so the port reaches
 # just the synchronizer's reset pins. That path is bounded to one period and
-# has no hold check. The mux keeps a consensus term for a clean output,
-# through which the timer would see the port on every reset pin; those
-# paths are left without a delay.
+# has no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_reset_sync.*]
 # Asynchronous reset input: no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

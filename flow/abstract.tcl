@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition LEF and timing views
+# abstract.tcl : partition LEF and timing views of the routed layout
 # ============================================================================
 
 # ABSTRACT_CORNER is lef for the physical view, or the one corner of this
@@ -15,17 +15,22 @@ source flow/setup.tcl
 set abstract_dir $flow_dir/abstract
 file mkdir $abstract_dir
 
-read_db $flow_dir/6_place.odb
-
 if {$view eq "lef"} {
+  read_db $flow_dir/10_fill.odb
   write_abstract_lef -bloat_occupied_layers $abstract_dir/lpm_partition.lef
 } else {
   # The top's drivers sit on the other side of the pins, so the view is
-  # written without the driving cells of the stand-alone constraints.
+  # written without the driving cells of the stand-alone constraints. The
+  # clocks are propagated through the routed tree, so the view carries the
+  # partition's insertion delay. Scan enable stays free, so the scan pins
+  # keep their checks for the top's shift mode; test mode stays held off,
+  # or the reset port would reach every reset pin through the bypass.
   set ::abstract_view 1
-  setup_timing
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  open_stage 10_fill
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  read_spef $flow_dir/final/lpm_partition.spef
 
   write_timing_model \
     -scene        $view \

@@ -66,7 +66,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # middle of its column, where the group's read logic sits. The columns take
 # the whole core width: the backs of neighbouring SRAMs touch, so all the
 # free width goes into the three channels, and the outer SRAMs lie flush
-# with the west and east core edges.
+# with the west core edge and within a few sites of the east one. The
+# columns abut exactly, since SRAM obstructions that stand a few nanometres
+# apart break the metal spacing rules.
 set sram_width     16.72
 set filter_height  84.0
 set index_height   21.6
@@ -77,7 +79,7 @@ set column_width   [expr {2 * $sram_width + $channel}]
 set column_x [list \
   $core_x0 \
   [expr {$core_x0 + $column_width}] \
-  [expr {$core_x1 - $column_width}]]
+  [expr {$core_x0 + 2 * $column_width}]]
 
 set filter_y  [expr {$core_y1 - $filter_height}]
 set index_y   [expr {$filter_y - $stack_gap - $index_height}]

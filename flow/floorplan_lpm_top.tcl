@@ -152,11 +152,34 @@ place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_t
 
 # The channels between the partitions and the margins at the ends of
 # their row carry wires only, so the rows beside the partitions go before
-# the taps go in.
-cut_rows -halo_width_x 2.16 -halo_width_y 2.16
+# the taps go in. Two islands of rows stay in the central channel for its
+# repeaters (below).
+set island_rows   14
+set row_height    0.27
 set channel_floor [ord::microns_to_dbu [expr {$part_y - 2.16}]]
+set islands {}
+foreach share {0.33 0.67} {
+  set bottom [expr {$part_y + $share * $part_height - $island_rows * $row_height / 2}]
+  set bottom [expr {$core_y0 + round(($bottom - $core_y0) / $row_height) * $row_height}]
+  lappend islands [list $bottom [expr {$bottom + $island_rows * $row_height}]]
+}
+
+proc in_island {box} {
+  global islands channel_left channel_right
+  foreach island $islands {
+    lassign $island bottom top
+    if {[$box yMin] >= [ord::microns_to_dbu $bottom] - 1 && [$box yMax] <= [ord::microns_to_dbu $top] + 1 &&
+        [$box xMin] >= [ord::microns_to_dbu $channel_left] && [$box xMax] <= [ord::microns_to_dbu $channel_right]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+cut_rows -halo_width_x 2.16 -halo_width_y 2.16
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] >= $channel_floor} {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_floor && ![in_island $box]} {
     odb::dbRow_destroy $row
   }
 }
@@ -167,6 +190,140 @@ tapcell \
   -endcap_master   TAPCELL_ASAP7_75t_R \
   -halo_width_x    2.16 \
   -halo_width_y    2.16
+
+# ----------------------------------------------------------------------------
+# Channel repeaters
+# ----------------------------------------------------------------------------
+
+# The update, APB, pclk and presetn wires run 170 um down the central
+# channel between their north pins and the logic at its mouth. Unbuffered,
+# they read 280 to 295 ps of transition at SS against the 100 ps limit, and
+# still 225 to 255 ps when held to M7, so each gets a repeater in each
+# island and no stretch is longer than about 60 um. The islands hold these
+# repeaters only: they stand fixed, fillers take the rest of the islands'
+# rows, and the repairs leave the repeaters and their nets alone. The
+# specification keeps the channels plain; these islands are the one
+# exception, since no layer carries the wires far enough alone.
+set data_repeater  [$db findMaster BUFx4f_ASAP7_75t_R]
+set clock_repeater [$db findMaster BUFx6f_ASAP7_75t_L]
+set site_width     [ord::microns_to_dbu 0.054]
+
+# Free places in each island's rows, west to east and south to north, with
+# a gap of the given number of sites beside each.
+proc island_places {bottom top width {gap 1}} {
+  global site_width
+  set space [expr {$gap * $site_width}]
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[in_island $box]} {
+      lappend taken [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set places {}
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[in_island $box] && [$box yMin] >= [ord::microns_to_dbu $bottom] - 1 &&
+        [$box yMax] <= [ord::microns_to_dbu $top] + 1} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+  }
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row y x0 x1 orient
+    set x [expr {$x0 + $space}]
+    while {$x + $width + $space <= $x1} {
+      set clear 1
+      foreach cell $taken {
+        lassign $cell cx0 cx1 cy
+        if {$cy == $y && $x < $cx1 + $space && $x + $width > $cx0 - $space} {
+          set clear 0
+          set x [expr {$cx1 + $space}]
+          break
+        }
+      }
+      if {$clear} {
+        lappend places [list $x $y $orient]
+        set x [expr {$x + $width + $space}]
+      }
+    }
+  }
+  return $places
+}
+
+# Each net is cut twice: the port's side runs to the upper island, the
+# logic's side to the lower one.
+set channel_ports {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(upd_|apb_|pclk$|presetn$)} [$port getName]]} {
+    lappend channel_ports [list [[$port getBBox] xMin] $port]
+  }
+}
+set channel_ports [lmap entry [lsort -integer -index 0 $channel_ports] {lindex $entry 1}]
+
+set width [expr {max([$data_repeater getWidth], [$clock_repeater getWidth])}]
+lassign [lindex $islands 0] low_bottom low_top
+lassign [lindex $islands 1] high_bottom high_top
+set low_places  [island_places $low_bottom $low_top $width]
+set high_places [island_places $high_bottom $high_top $width]
+if {[llength $low_places] < [llength $channel_ports] || [llength $high_places] < [llength $channel_ports]} {
+  error "the channel islands hold [llength $low_places] and [llength $high_places] repeaters, not [llength $channel_ports]"
+}
+
+set count 0
+foreach port $channel_ports {
+  set master [expr {[$port getName] eq "pclk" ? $clock_repeater : $data_repeater}]
+  set net    [$port getNet]
+  set high   [odb::dbInst_create $block $master "channel_repeater_${count}_high"]
+  set low    [odb::dbInst_create $block $master "channel_repeater_${count}_low"]
+  set port_net   [odb::dbNet_create $block "channel_${count}_port"]
+  set middle_net [odb::dbNet_create $block "channel_${count}_middle"]
+  if {[$net getSigType] eq "CLOCK"} {
+    $port_net setSigType CLOCK
+    $middle_net setSigType CLOCK
+  }
+  $port disconnect
+  $port connect $port_net
+  if {[$port getIoType] eq "INPUT"} {
+    [$high findITerm A] connect $port_net
+    [$high findITerm Y] connect $middle_net
+    [$low  findITerm A] connect $middle_net
+    [$low  findITerm Y] connect $net
+  } else {
+    [$low  findITerm A] connect $net
+    [$low  findITerm Y] connect $middle_net
+    [$high findITerm A] connect $middle_net
+    [$high findITerm Y] connect $port_net
+  }
+  foreach {inst places} [list $high [lindex $high_places $count] $low [lindex $low_places $count]] {
+    lassign $places x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  $port_net setDoNotTouch 1
+  $middle_net setDoNotTouch 1
+  incr count
+}
+
+# Fixed fillers take every free site of the islands, so placement and the
+# repairs find no room there. A placement blockage would do the same, but
+# the repeaters under it would count as cells outside the rows.
+set filler [$db findMaster FILLERxp5_ASAP7_75t_R]
+set fillers 0
+foreach island $islands {
+  lassign $island bottom top
+  foreach place [island_places $bottom $top [$filler getWidth] 0] {
+    lassign $place x y orient
+    set inst [odb::dbInst_create $block $filler "channel_filler_$fillers"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr fillers
+  }
+}
+puts "channel: $count nets with two repeaters each, $fillers fillers"
 
 # ----------------------------------------------------------------------------
 # Report

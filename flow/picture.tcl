@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : small layout picture of a saved DEF
+# picture.tcl : small layout picture of a routed DEF
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -24,7 +24,6 @@ if {![info exists ::env(PICTURE_SUPPLY)] || !$::env(PICTURE_SUPPLY)} {
 }
 lappend options -display_option {Instances/Physical/* false}
 
-# Single cells are too small to draw at this width, so the placement
-# density map shows where they lie.
-lappend options -display_option [list "Heat Maps/Placement Density" true]
+# Single cells are too small to draw at this width; the signal wires show
+# where the logic lies and how the buses run.
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

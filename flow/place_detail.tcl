@@ -7,11 +7,20 @@ open_stage 5_stitch
 
 # Shift paths are timed in the flow too: scan enable is left free, so the
 # scan data pins get their setup and hold checks like any other data pin.
-unset_case_analysis [get_ports scan_en]
+free_test_controls
 
 # ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
+
+# Every switching input meets a buffer first. Most already do after the
+# timing-driven placement; the rest get the smallest buffer here. The nets
+# from the ports to those buffers are then held, since setup repair took
+# the buffers of eleven lookup key pins out again.
+buffer_ports -inputs
+foreach port [all_inputs -no_clocks] {
+  [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 repair_design
@@ -30,6 +39,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-source flow/report_place.tcl
+set report_stage place
+source flow/report_stage.tcl
 
 save_stage 6_place

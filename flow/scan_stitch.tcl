@@ -108,10 +108,51 @@ proc port_net {name} {
   return $net
 }
 
-proc drive_port {name net} {
-  set port [[ord::get_db_block] findBTerm $name]
+# The chain's end drives the port through a buffer beside the pin, since
+# sign-off wants a buffer between every switching port and the logic. The
+# port leaves its old net, whose tie-off and buffers then drive nothing;
+# they go too.
+proc drive_port {name net chain} {
+  set block  [ord::get_db_block]
+  set port   [$block findBTerm $name]
+  set old    [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set output [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   $port disconnect
-  $port connect $net
+  $port connect $output
+  if {$old ne "NULL" && $old ne $net} {
+    remove_unloaded_drivers $old
+  }
+}
+
+# Walks back from a net without loads through the buffers and tie cells
+# that drive it, removing each once its own output has no load left.
+proc remove_unloaded_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads  0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next  [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    puts "scan stitch: removed [[$driver getMaster] getName] [$driver getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 set report [open $flow_dir/reports/scan_chains.rpt w]
@@ -149,7 +190,7 @@ dict for {clock members} $elements {
     }
 
     # The last element drives the scan output in place of the RTL's tie-off.
-    drive_port "scan_out\[$chain\]" $net
+    drive_port "scan_out\[$chain\]" $net $chain
 
     puts $report [format "%-6s %-6s %8d  %s / %s" $chain $clock [llength $order] \
       [[lindex $order 0 4] getName] [[lindex $order end 4] getName]]
@@ -158,27 +199,6 @@ dict for {clock members} $elements {
 
 close $report
 
-# ----------------------------------------------------------------------------
-# Tie-offs left without a load
-# ----------------------------------------------------------------------------
-
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-}
+global_connect
 
 save_stage 5_stitch

@@ -86,6 +86,19 @@ set signal_layers M2-$top_layer
 set clock_layers  M4-$top_layer
 
 # ----------------------------------------------------------------------------
+# Options of the layout tool
+# ----------------------------------------------------------------------------
+
+# Options that only the team's layout tool takes stand in the tool layer,
+# one list for each step; without that file every list is empty.
+array set layout_options {
+  cts {}
+}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
+# ----------------------------------------------------------------------------
 # Stage database
 # ----------------------------------------------------------------------------
 
@@ -95,6 +108,24 @@ proc open_stage {stage} {
   read_db $flow_dir/$stage.odb
   setup_timing
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Open a stage behind the clock tree. The constraints are read with the tree
+# in place, so the port budgets count from the registers' mean arrival, and
+# the test controls stay free (see free_test_controls).
+proc open_clocked_stage {stage} {
+  set ::clock_tree_built 1
+  open_stage $stage
+  set_propagated_clock [all_clocks]
+  free_test_controls
+}
+
+# Scan enable and test mode stay free in the flow. Shift paths then keep
+# their hold checks, and the repairs see the slew on both nets, which
+# reach every scan flop, clock gate and reset bypass; under case analysis
+# the timer gives a constant net no slew, while sign-off checks it.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 # Constraints, parasitics and cells kept out, once the design is linked.

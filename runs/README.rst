@@ -6,56 +6,93 @@
 Hornblende-LPM layout runs
 ==========================
 
-Each run below was made with ``make all`` (or the partition or top target)
-on the RTL of its day.  Timing is at placement, with ideal clocks, the
-placement estimate of the wires, 5% derates on cells and nets, 10% on the
-SRAMs and 28 ps of setup uncertainty.  Figures of the top rest on the
-placed partition's views and on the SRAMs' typical-only models, so they are
-estimates.  No run has been routed yet, so the DRC column is empty.
+Each run below was made with ``make all`` (or a level's stage target) on
+the RTL of its day.  Timing of a placed run is at placement, with ideal
+clocks and the placement estimate of the wires; of a run that stopped at
+the clock tree or the global route, on that stage's estimates; and of a
+routed run, on extracted parasitics after filling.  All take 5% derates on
+cells and nets, 10% on the SRAMs and 28 ps of setup uncertainty.  Figures
+of the top rest on the partition's views and on the SRAMs' typical-only
+models, so they are estimates.
 
 The runs are listed in the following table.  WNS and TNS are setup at SS;
-hold is the worst hold slack at FF; overflow is that of global placement;
-area is the standard-cell area without taps.
+hold is the worst hold slack at FF, with its 5 ps uncertainty; overflow is
+that of global placement for placed runs, and for routed runs the gcell
+edges of the global route over their real capacity; DRC is the detailed
+router's violation count; area is the standard-cell area without taps and
+fillers.
 
-=====  =========  ========================  =======  ========  ========  ========  =====  ==========  ==========================
-Run    Level      Stage reached             WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2    Record
-=====  =========  ========================  =======  ========  ========  ========  =====  ==========  ==========================
-P1     partition  placement, repair         +41.3    0         -7.6      --        --     2,934       `partition_channels.rst`_
-P2     partition  placement, repair         +49.7    0         -6.9      --        --     --          `partition_channels.rst`_
-P3     partition  placement, repair, views  +47.4    0         -6.1      0.099     --     2,964       `first_synthesis.rst`_
-P4     partition  placement, repair, views  +40.2    0         -7.1      0.097     --     2,937       --
-T1     top        placement, repair         -39.8    -224.8    +0.8      --        --     --          `top_ports_resets.rst`_
-T2     top        placement, repair         +41.0    0         +1.1      --        --     --          `top_ports_resets.rst`_
-T3     top        placement, repair         +46.7    0         +0.8      0.100     --     8,612       `top_ports_resets.rst`_
-T4     top        placement, repair         +53.7    0         +1.0      0.099     --     8,504       --
-=====  =========  ========================  =======  ========  ========  ========  =====  ==========  ==========================
+=====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
+Run    Level      Stage reached                WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2    Record
+=====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
+P1     partition  placement, repair            +41.3    0         -7.6      --        --     2,934       `partition_channels.rst`_
+P2     partition  placement, repair            +49.7    0         -6.9      --        --     --          `partition_channels.rst`_
+P3     partition  placement, repair, views     +47.4    0         -6.1      0.099     --     2,964       `first_synthesis.rst`_
+P4     partition  placement, repair, views     +40.2    0         -7.1      0.097     --     2,937       --
+P5     partition  clock tree, repair           +12.7    0         +6.9      --        --     3,186       `partition_clock_tree.rst`_
+P6     partition  detailed route               +16.8    0         +11.7     0         8      3,098       `partition_route.rst`_
+P7     partition  GDS, views                   +30.3    0         +9.0      0         0      3,099       `partition_route.rst`_
+P8     partition  GDS, views                   +24.5    0         +12.7     0         0      3,107       `partition_route.rst`_
+P9     partition  GDS, views                   +46.4    0         +8.6      0         0      3,109       `partition_route.rst`_
+P10    partition  GDS, views                   +29.6    0         +9.4      0         0      3,095       `partition_route.rst`_
+P11    partition  GDS, views                   +45.5    0         +9.1      0         0      3,107       `top_port_buffers.rst`_
+T1     top        placement, repair            -39.8    -224.8    +0.8      --        --     --          `top_ports_resets.rst`_
+T2     top        placement, repair            +41.0    0         +1.1      --        --     --          `top_ports_resets.rst`_
+T3     top        placement, repair            +46.7    0         +0.8      0.100     --     8,612       `top_ports_resets.rst`_
+T4     top        placement, repair            +53.7    0         +1.0      0.099     --     8,504       `top_channel.rst`_
+T5     top        placement, repair            +45.2    0         +0.9      --        --     --          `top_channel.rst`_
+T6     top        global placement, stopped    --       --        --        --        --     --          `top_channel.rst`_
+T7     top        placement, check failed      --       --        --        --        --     --          `top_channel.rst`_
+T8     top        placement, repair            +61.7    0         +1.0      --        --     --          `top_channel.rst`_
+T9     top        global route                 +9.2     0         +11.1     0         --     9,086       `top_clock_route.rst`_
+T10    top        global route                 +7.9     0         +10.9     --        --     --          `top_clock_route.rst`_
+T11    top        detailed route               -21.6    --        +10.9     1         0      --          `top_clock_route.rst`_
+T12    top        GDS                          +12.9    0         +11.2     0         0      9,074       `top_clock_route.rst`_
+T13    top        GDS                          -54.0    -54.0     +11.6     0         0      9,082       `top_partition_reset.rst`_
+T14    top        GDS                          +37.2    0         +5.3      0         0      9,206       `top_partition_reset.rst`_
+T15    top        GDS                          +42.0    0         +8.9      0         0      9,304       `top_partition_reset.rst`_
+T16    top        GDS                          +17.6    0         +12.1     0         0      9,336       `top_partition_reset.rst`_
+T17    top        GDS                          +34.2    0         +11.9     0         0      9,266       `top_port_buffers.rst`_
+T18    top        GDS                          +14.4    0         +12.9     0         0      9,304       `top_port_buffers.rst`_
+=====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
 top whose setup unit was still a stub, and P3, T2 and T3 on the full RTL.
 P4 and T4 took a new key hash fold in the RTL and put the clock pins on an
-M5 track; they decided nothing, and the partition's 7 ps loss is the
-spread of another placement.  A dash marks a figure that the run's reports
-did not keep.
+M5 track; the partition's 7 ps loss is the spread of another placement.
+P5 to P11 add the clock tree, routing, fill and GDS, and the partition's
+views from the routed layout; T5 to T18 do the same for the top on those
+views.  P9 and T15 took the reset bypass built from kit cells in the RTL,
+P10 and T17 a buffer at each scan output, and P11 and T18 free test
+controls and held port buffers.  P11 and T18 are the current layouts.  A dash marks a figure that the run's reports did not keep, or that
+the run did not reach.
 
-The SRAM stages of P4 and T4 had the worst setup slacks below at SS.  The
+The SRAM stages of P11 and T18 had the worst setup slacks below at SS.  The
 read stage starts at the SRAM's clock, and the address stage ends at its
 address, data and enable pins.
 
-==============================  ========  ========
+==============================  ========  ==========
 SRAM stage                      Read ps   Address ps
-==============================  ========  ========
-index, E4 to E5 (partition)     +40.2     +46.4
-filter, E6 to E7 (partition)    +109.3    +163.7
-leaf, E10 to E11 (top)          +100.2    +77.7
-scratch (top)                   +109.7    +66.3
-==============================  ========  ========
+==============================  ========  ==========
+index, E4 to E5 (partition)     +54.0     +45.5
+filter, E6 to E7 (partition)    +71.7     +69.7
+leaf, E10 to E11 (top)          +107.9    +88.3
+scratch (top)                   +39.9     +64.8
+==============================  ========  ==========
 
 .. _partition_channels.rst: partition_channels.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _top_ports_resets.rst: top_ports_resets.rst
+.. _partition_clock_tree.rst: partition_clock_tree.rst
+.. _partition_route.rst: partition_route.rst
+.. _top_channel.rst: top_channel.rst
+.. _top_clock_route.rst: top_clock_route.rst
+.. _top_partition_reset.rst: top_partition_reset.rst
+.. _top_port_buffers.rst: top_port_buffers.rst
 
-The index read stage (SRAM read, SEC-DED correction, 12 to 14 cells) sets
-the partition's worst slack at P4.
+The index address stage (the seeded hash into the index SRAMs) sets the
+partition's worst slack at P11; the top's worst path runs from the lookup
+port into its first flops.
 
-Pictures of the placed levels (P4 and T4), with the placement density over
-them: ``lpm_partition.png`` and ``lpm_top.png``.
+Pictures of the routed levels (P11 and T18), signal wires only:
+``lpm_partition.png`` and ``lpm_top.png``.

@@ -69,3 +69,42 @@ The partition, placed and repaired with the same flow, had these figures::
 The hold misses are shift paths from a scan flop's QN straight into the next
 one's SI, under ideal clocks.  They are repaired after the clock tree.
 Nothing was routed, so DRC, IR drop and the clock slew are unchecked.
+
+4 Groups per partition
+======================
+
+The specification lets the number of groups per partition lie between 2 and
+4, chosen after the first synthesis to come nearest 22,000 cells per
+partition.  The finished RTL (commit 58f32a0) synthesized and placed as
+follows with three groups.
+
+=================================  ==========  ==========
+Figure                             Partition   Top
+=================================  ==========  ==========
+cells after synthesis              13,831      35,910
+registers after synthesis          2,857       7,782
+cells after placement and repair   20,556      63,976
+=================================  ==========  ==========
+
+The 22,000-cell estimate is a placed figure: the requirements give 106,000
+cells as placed for four partitions and the top (4 x 22,000 + 18,000).
+Synthesis to placement multiplies the partition's count by 1.49 (scan
+muxes, repair buffers and taps).  A group costs about 4,000 synthesized
+cells, and the partition's own logic about 1,800, which gives these
+estimates.
+
+==========  ==================  ===============  ==================
+Groups      Synthesized cells   Placed cells     From 22,000 placed
+==========  ==================  ===============  ==================
+2           9,800               14,600           -34%
+3           13,831 (measured)   20,556 (meas.)   -7%
+4           17,800              26,500           +20%
+==========  ==================  ===============  ==================
+
+Three groups per partition stay, twelve groups in all, with 15 SRAMs per
+partition and 67 in the engine.  Read as synthesized cells alone, four
+groups (17,800) would come nearer 22,000 than three; the placed count is
+taken because the estimate itself is a placed figure.  The top is 2.0 times
+its 18,000-cell estimate after synthesis, mostly the setup unit (17,800
+cells, of which the rebuild engine and its shadow path are most) and 6,153
+registers with an asynchronous reset, each of which needs a scan mux.

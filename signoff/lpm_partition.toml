@@ -7,7 +7,8 @@ design  = "designs/lpm_partition.json"
 
 [files]
 synth = "build/flow/lpm_partition/synth/lpm_partition.v"
-def   = "build/flow/lpm_partition/6_place.def"
+def   = "build/flow/lpm_partition/10_fill.def"
+gds   = "build/flow/lpm_partition/final/lpm_partition.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -56,6 +57,16 @@ model = ["tb/macros/fakeram7_128x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+
+# The partition is tested where it stands, in the top's bench, which also
+# needs the top's SRAM models.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

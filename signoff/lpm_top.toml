@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/lpm_top/synth/lpm_top.v"
-def   = "build/flow/lpm_top/6_place.def"
+def   = "build/flow/lpm_top/10_fill.def"
+gds   = "build/flow/lpm_top/final/lpm_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,10 +38,11 @@ output_ns = [0.0, 0.094]
 # Hardened partition and SRAMs
 # ----------------------------------------------------------------------------
 
-# Views of the placed partition, estimates until it is routed.
+# Views and layout of the routed partition.
 [[macro]]
 name = "lpm_partition"
 lef  = "build/flow/lpm_partition/abstract/lpm_partition.lef"
+gds  = "build/flow/lpm_partition/final/lpm_partition.gds"
 lib  = { slow = "build/flow/lpm_partition/abstract/lpm_partition_ss.lib", typical = "build/flow/lpm_partition/abstract/lpm_partition_tt.lib", fast = "build/flow/lpm_partition/abstract/lpm_partition_ff.lib" }
 
 [[macro]]

@@ -1,0 +1,168 @@
+# ============================================================================
+# check_flat_timing.tcl : setup and hold across the hierarchy, flat
+# ============================================================================
+
+# One mode and one corner a session. FLAT_VIEWS lists the views folders of
+# the levels, top first: each holds views.txt, which names the level's
+# netlist and its SPEF of every corner. The partitions come in as netlists,
+# never by their timing views, so the flow's setup of the partition is
+# sourced: it loads the cells and SRAMs alone.
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set sdc    $::env(FLAT_SDC)
+set report $::env(FLAT_REPORT)
+
+set ::env(FLOW_LEVEL)   lpm_partition
+set ::env(FLOW_CORNERS) $corner
+source flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Views of the levels
+# ----------------------------------------------------------------------------
+
+proc read_views {folder} {
+  set views [dict create folder $folder]
+  set file [open $folder/views.txt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key value]} {
+      dict set views $key [string trim $value]
+    }
+  }
+  close $file
+  foreach key [list level netlist parasitics tree spef_$::corner] {
+    if {![dict exists $views $key]} {
+      error "$folder/views.txt names no $key"
+    }
+  }
+  return $views
+}
+
+set levels {}
+foreach folder $::env(FLAT_VIEWS) {
+  lappend levels [read_views $folder]
+}
+set top      [lindex $levels 0]
+set top_name [dict get $top level]
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+foreach views [lreverse $levels] {
+  read_verilog [dict get $views netlist]
+}
+link_design $top_name
+
+# Each instance of a lower level takes that level's SPEF under its path.
+set blocks {}
+foreach views [lrange $levels 1 end] {
+  set cells [get_cells -quiet -filter "ref_name == [dict get $views level]" *]
+  if {![llength $cells]} {
+    error "$top_name holds no instance of [dict get $views level]"
+  }
+  foreach cell $cells {
+    read_spef -corner $corner -path [get_full_name $cell] [dict get $views spef_$corner]
+    lappend blocks [get_full_name $cell]
+  }
+}
+read_spef -corner $corner [dict get $top spef_$corner]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Clocks are propagated once every level has its tree; before that they
+# stay ideal, as in placement.
+set propagated 1
+set sources {}
+foreach views $levels {
+  if {[dict get $views tree] ne "yes"} {
+    set propagated 0
+  }
+  lappend sources "[dict get $views level] [dict get $views parasitics]"
+}
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# Drivers without parasitics count where their net has a load: outputs left
+# open, such as an adder's unused carry, need none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -digits 1 >> $report
+
+puts [format "%-12s %s, blocks as netlists: %s" design $top_name [expr {[llength $blocks] ? $blocks : "none"}]]
+puts [format "%-12s %s" parasitics [join $sources ", "]]
+puts [format "%-12s %s" clocks [expr {$propagated ? "propagated" : "ideal, no clock tree yet"}]]
+puts [format "%-12s %s" constraints $sdc]
+puts [format "%-12s %d loaded nets without parasitics%s" annotation [llength $bare] \
+  [expr {[llength $bare] ? ", such as [lindex $bare 0]" : ""}]]
+
+# Extracted parasitics must cover every loaded net; estimates may miss some.
+set failed 0
+set extracted 1
+foreach views $levels {
+  if {![string match extracted* [dict get $views parasitics]]} {
+    set extracted 0
+  }
+}
+if {$extracted && [llength $bare]} {
+  puts "FAIL $mode $corner annotation: [llength $bare] loaded nets have no parasitics, such as [lindex $bare 0]"
+  set failed 1
+}
+
+foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
+  puts [format "flat %-6s %-3s %-6s WNS %9.1f ps  TNS %11.1f ps" $mode $corner $check $wns $tns]
+  if {$wns < 0} {
+    set endpoints [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+                     -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $endpoints {
+      if {[get_property $path slack] < 0} {
+        puts [format "FAIL %s %s %s: %.1f ps at %s" $mode $corner $check \
+          [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    set failed 1
+  }
+}
+
+if {$failed} {
+  puts "check_flat_timing: FAIL, $mode at $corner"
+  exit 1
+}
+puts "check_flat_timing: PASS, $mode at $corner"
