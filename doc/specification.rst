@@ -475,13 +475,18 @@ the following table beside the estimates.
 =====================================  ==========  ==================================
 Quantity                               Estimate    Reference model
 =====================================  ==========  ==================================
-free cell at 1,023 entries             0.35        figure from the reference model run
-peel rounds at 1,024 entries           7           figure from the reference model run
-failed attempts at 1,024 entries       6%          figure from the reference model run
-cycles per attempt, I = 64             64,384      figure from the reference model run
-cycles per rebuild, I = 64             67,000      figure from the reference model run
-inserts per second at 1,023, I = 64    24,000      figure from the reference model run
+free cell at 1,023 entries             0.35        0.351
+peel rounds at 1,024 entries           7           6.4 mean, 13 at most
+failed attempts at 1,024 entries       6%          6.4%
+cycles per attempt, I = 64             64,384      85,500
+cycles per rebuild, I = 64             67,000      89,067
+inserts per second at 1,023, I = 64    24,000      18,229
 =====================================  ==========  ==================================
+
+The model's cycle counts assume three idle slots for each write-back address
+and a separate pass per peeled key, which the RTL does not need.  The setup
+unit's own bench measured 65,100 cycles for a one-attempt rebuild of 1,000
+keys at I = 64, and 67,000 per rebuild on average, close to the estimate.
 
 5 Resets and clocks
 ===================
@@ -715,10 +720,17 @@ Level                   Cells         SRAMs         Groups          Source
 partition               22,000        15            3               estimate
 top                     18,000        7                             estimate
 all levels              106,000       67            12              estimate
-partition               measured at   measured at   3               first
-                        first         first                         synthesis
-                        synthesis     synthesis
+partition               13,831        15            3               synthesis
+partition               20,556        15            3               placement
+top                     35,910        7                             synthesis
+top                     63,976        7                             placement
 ======================  ============  ============  ==============  ========
+
+The measured rows come from the first synthesis and placement of the full
+RTL.  Three groups per partition were kept: the 22,000-cell estimate is a
+placed figure, and three groups place at 20,556 cells where four would place
+at about 26,500 (the run record of the first synthesis gives the
+derivation).
 
 Three groups per partition is planned, and 2 to 4 are acceptable after the
 first synthesis.  Each group keeps 1,024 entries, so the lookup rate is
@@ -780,3 +792,11 @@ checks are listed in the following table.
        SS and FF with extracted parasitics, port budgets and port-register
        skew, slew, capacitance and fanout, placement, routing, antennas,
        power grid, static IR drop, DRC and LVS
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen at commit cba6867, on which the partition's whole
+sign-off run passed its function, logic, timing, layout and deck checks.
+From then on a change to the RTL needs a reason from a report, a review
+finding or a failing test.
