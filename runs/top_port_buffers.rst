@@ -50,10 +50,11 @@ Figure                               T17       T18
 ===================================  ========  ========
 setup WNS at SS, flow (ps)           +34.2     +14.4
 hold WNS at FF, flow (ps)            +11.9     +12.9
-setup slack, sign-off (ps)           +34.8     --
-hold slack, sign-off (ps)            +11.8     --
+setup slack, sign-off (ps)           +34.8     +17.2
+hold slack, sign-off (ps)            +11.8     +12.5
 inputs meeting logic directly        11        0
-slew violations, sign-off            3         --
+slew violations, sign-off            3         0
+sign-off electrical                  fail      pass
 router violations                    0         0
 ===================================  ========  ========
 
