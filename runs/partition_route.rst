@@ -110,5 +110,30 @@ passed; so did that of P11 (setup +55.0 ps, hold +9.0 ps), which takes the
 changes that the top's sign-off asked for (top port buffers record).  The gate simulation stops at time 0, before any reset, on an
 assertion of the top's setup unit, with the synthesized netlist as well as
 the routed one, so it does not come from the layout.  Mutants measure the
-bench, and the record needs a run with ``--record``.  The whole run was not
-repeated on P10.
+bench, and the record needs a run with ``--record``.
+
+6 Whole sign-off run on P11
+===========================
+
+The whole run on P11, with the bench and its assertions mended meanwhile,
+passed 27 checks and left one open, the record, which waits for a run with
+``--record``::
+
+   SIGNOFF OPEN lpm_partition (not signed off): 27 passed; open: record
+
+Its figures are listed in the following table.
+
+===================================  ===========
+Figure                               P11
+===================================  ===========
+setup slack, func, SS (ps)           +55.0
+hold slack, func, FF (ps)            +9.0
+hold slack, shift, FF (ps)           +9.0
+clock latency (ps)                   199
+clock skew / port skew (ps)          25.2 / 9.9
+clock pin slew at TT (ps)            34.4
+static IR drop                       0.86%
+router and DRC violations            0 and 0
+placed cells, cell area (um2)        22,079, 3,107
+power (mW)                           92.9
+===================================  ===========
