@@ -57,10 +57,6 @@ foreach clock [all_clocks] {
 }
 
 # A clock net without parasitics would show too sharp an edge.
-set clock_nets [dict create]
-dict for {name entry} $network {
-  dict set clock_nets [lindex $entry 1] 1
-}
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}
 foreach line [split $annotation \n] {
@@ -68,14 +64,12 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_ports -quiet $name]
+  # A clock net's driver is itself in the network. Others, such as an
+  # adder's unconnected carry output, are passed by.
+  if {![dict exists $network $name]} {
+    continue
   }
-  set net [get_nets -quiet -of_objects $driver]
-  if {[llength $net] && [dict exists $clock_nets [get_full_name $net]]} {
-    lappend bare [get_full_name $net]
-  }
+  lappend bare [lindex [dict get $network $name] 1]
 }
 
 # Each pin is counted under the kind of cell that it belongs to: SRAMs and

@@ -12,6 +12,23 @@ file mkdir $final_dir
 # Netlist
 # ----------------------------------------------------------------------------
 
+# Once repair buffers a port, the net inside keeps the port's name. The
+# netlist writer renames such a net and the parasitics writer does not, so
+# that 248 of the top's nets had no parasitics under their netlist names.
+# Such a net is renamed here for both; the database is not written again.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} {
+    continue
+  }
+  set name net_[string map {[ _ ] _} [$bterm getName]]
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  $net rename $name
+}
+
 # Taps and fillers have no signal pins and stay out of the netlist.
 set physical {TAPCELL_ASAP7_75t_R}
 foreach flavour {R L SL} {
@@ -27,7 +44,10 @@ write_verilog -remove_cells $physical $final_dir/$level.v
 # database is not written again here: extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
-read_spef  $final_dir/$level.spef
+# Read once for each corner, so that every corner's report has them.
+foreach corner $corners {
+  read_spef -corner $corner $final_dir/$level.spef
+}
 
 # ----------------------------------------------------------------------------
 # Reports
