@@ -12,23 +12,6 @@ file mkdir $final_dir
 # Netlist
 # ----------------------------------------------------------------------------
 
-# Once repair buffers a port, the net inside keeps the port's name. The
-# netlist writer renames such a net and the parasitics writer does not, so
-# that 248 of the top's nets had no parasitics under their netlist names.
-# Such a net is renamed here for both; the database is not written again.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$block findNet [$bterm getName]]
-  if {$net eq "NULL" || $net eq [$bterm getNet]} {
-    continue
-  }
-  set name net_[string map {[ _ ] _} [$bterm getName]]
-  while {[$block findNet $name] ne "NULL"} {
-    append name _
-  }
-  $net rename $name
-}
-
 # Taps and fillers have no signal pins and stay out of the netlist.
 set physical {TAPCELL_ASAP7_75t_R}
 foreach flavour {R L SL} {

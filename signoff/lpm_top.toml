@@ -102,3 +102,17 @@ reason = "APB request and acknowledge handshake, core ready and interrupt flags,
 scheme = "qualified"
 from   = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_regs.ack_rdata", "u_regs.ack_error"]
 reason = "request and answer words, held while the request or acknowledge that selects them is high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words, and the byte address's bits 1 and 0 are ignored (interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["upd_data[50]", "upd_data[51]", "upd_data[52]", "upd_data[53]", "upd_data[54]", "upd_data[55]"]
+reason = "bits 55 to 50 of an update beat belong to no field of any command (interface, section 5.2)"
