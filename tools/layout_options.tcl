@@ -9,3 +9,7 @@
 # bounds it. The slew aim at the register pins stays under the 75 ps limit
 # at SS with room for routing, and under 60 ps at TT.
 set layout_options(cts) {-max_skew 30 -max_slew 60}
+
+# B0 hold repair: laypnr's hold repair also pads ends that already meet the
+# margin unless -hold_missed_only limits it to the ends that miss it.
+set layout_options(eco_hold) {-hold_missed_only}
