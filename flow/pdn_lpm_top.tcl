@@ -28,7 +28,40 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
+
+# M7 straps on the partitions' pitch
+# An even number of pitches of at most 10.8 um spans the partitions' pitch,
+# so every partition sees the same straps, one pair stands on each
+# partition's centre line and one in the middle of each channel. An odd
+# number put a strap beside a partition's edge, where its via pads broke
+# M6 spacing to the partition. Sign-off's drop analysis draws a
+# partition's current at the middle of each of its M6 pins, and with the
+# pair 4 um off that line it read 3.5% at the third partition.
+set block      [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lpm_partition"} {
+    lappend partitions [list [[$inst getBBox] xMin] [[$inst getMaster] getWidth]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+lassign [lindex $partitions 0] part_x0 part_width
+set part_pitch [ord::dbu_to_microns [expr {[lindex $partitions 1 0] - $part_x0}]]
+set part_x0    [ord::dbu_to_microns $part_x0]
+set part_width [ord::dbu_to_microns $part_width]
+set strap_width   0.544
+set strap_spacing 0.128
+set strap_count   [expr {2 * int(ceil($part_pitch / 21.6))}]
+set strap_pitch   [expr {floor(1000.0 * $part_pitch / $strap_count) / 1000.0}]
+set part_centre   [expr {$part_x0 + $part_width / 2}]
+set core_x0       [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+# The offset places the centre of the first strap, which is VSS.
+set first_strap   [expr {$part_centre - ($strap_spacing + $strap_width) / 2 - $core_x0}]
+set strap_offset  [expr {$first_strap - floor($first_strap / $strap_pitch) * $strap_pitch}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+puts [format "M7 straps: pitch %.3f um, offset %.3f um, partition pitch %.3f um" \
+  $strap_pitch $strap_offset $part_pitch]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -54,6 +54,8 @@ T15    top        GDS                          +42.0    0         +8.9      0   
 T16    top        GDS                          +17.6    0         +12.1     0         0      9,336       `top_partition_reset.rst`_
 T17    top        GDS                          +34.2    0         +11.9     0         0      9,266       `top_port_buffers.rst`_
 T18    top        GDS                          +14.4    0         +12.9     0         0      9,304       `top_port_buffers.rst`_
+T19    top        GDS, sign-off                +14.4    0         +12.9     0         0      9,304       `top_signoff.rst`_
+T20    top        GDS, sign-off                +28.3    0         +12.0     0         0      9,272       `top_signoff.rst`_
 =====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -64,10 +66,12 @@ P5 to P11 add the clock tree, routing, fill and GDS, and the partition's
 views from the routed layout; T5 to T18 do the same for the top on those
 views.  P9 and T15 took the reset bypass built from kit cells in the RTL,
 P10 and T17 a buffer at each scan output, and P11 and T18 free test
-controls and held port buffers.  P11 and T18 are the current layouts.  A dash marks a figure that the run's reports did not keep, or that
-the run did not reach.
+controls and held port buffers.  T19 is T18 with each port's net renamed
+in the fill stage, and T20 lays the top's M7 straps on the partitions'
+pitch.  P11 and T20 are the current layouts.  A dash marks a figure that
+the run's reports did not keep, or that the run did not reach.
 
-The SRAM stages of P11 and T18 had the worst setup slacks below at SS.  The
+The SRAM stages of P11 and T20 had the worst setup slacks below at SS.  The
 read stage starts at the SRAM's clock, and the address stage ends at its
 address, data and enable pins.
 
@@ -76,8 +80,8 @@ SRAM stage                      Read ps   Address ps
 ==============================  ========  ==========
 index, E4 to E5 (partition)     +54.0     +45.5
 filter, E6 to E7 (partition)    +71.7     +69.7
-leaf, E10 to E11 (top)          +107.9    +88.3
-scratch (top)                   +39.9     +64.8
+leaf, E10 to E11 (top)          +143.8    +77.0
+scratch (top)                   +81.2     +44.5
 ==============================  ========  ==========
 
 .. _partition_channels.rst: partition_channels.rst
@@ -89,6 +93,7 @@ scratch (top)                   +39.9     +64.8
 .. _top_clock_route.rst: top_clock_route.rst
 .. _top_partition_reset.rst: top_partition_reset.rst
 .. _top_port_buffers.rst: top_port_buffers.rst
+.. _top_signoff.rst: top_signoff.rst
 
 The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup
