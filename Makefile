@@ -741,11 +741,74 @@ unit:
 # it fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 
-signoff: all
+signoff: all eco-partition
 	+@failed=0; \
 	signoff run signoff/lpm_partition.toml --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
 	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top || failed=1; \
+	signoff run signoff/lpm_partition_b0.toml --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
+
+# ----------------------------------------------------------------------------
+# Revision B0
+# ----------------------------------------------------------------------------
+
+# B0 is an ECO on the routed A0 partition: make builds A0 as before, and
+# the ECO stage reads its database and parasitics and writes a folder of
+# its own. The sign-off run of B0 has its own output folder too.
+PARTITION_B0 := $(BUILD)/lpm_partition_b0
+SIGNOFF_B0   := $(SIGNOFF_OUT)
+SIGNOFF_JOBS := 4
+
+lpm_partition_b0_env = FLOW_LEVEL=lpm_partition FLOW_DIR=$(PARTITION_B0) \
+                       FLOW_SDC=constraints/lpm_partition_func.sdc \
+                       ECO_START=$(PARTITION)/10_fill.odb \
+                       ECO_SPEF=$(PARTITION)/final/lpm_partition.spef \
+                       ECO_SDC=constraints/lpm_partition_b0.sdc
+
+$(PARTITION_B0)/11_eco.sha: $(PARTITION)/10_fill.odb $(PARTITION)/final/lpm_partition.spef \
+                            flow/eco_b0.tcl flow/report_stage.tcl constraints/lpm_partition_b0.sdc \
+                            $(lpm_partition_inputs) FORCE
+	$(stamp)
+
+$(PARTITION_B0)/11_eco.odb $(PARTITION_B0)/final/lpm_partition.v $(PARTITION_B0)/final/lpm_partition.spef &: \
+  $(PARTITION_B0)/11_eco.sha
+	@mkdir -p $(PARTITION_B0)/logs
+	$(lpm_partition_b0_env) $(LAYOUT) flow/eco_b0.tcl > $(PARTITION_B0)/logs/11_eco.log 2>&1
+	cp constraints/lpm_partition_func.sdc constraints/lpm_partition_shift.sdc \
+	   constraints/lpm_partition_b0.sdc $(PARTITION_B0)/final/
+
+$(PARTITION_B0)/gds.sha: $(PARTITION_B0)/11_eco.odb $(GDS_MERGE_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(PARTITION_B0)/final/lpm_partition.gds: $(PARTITION_B0)/gds.sha
+	$(call gds_merge,$(PARTITION_B0)/11_eco.def,$@,,) > $(PARTITION_B0)/logs/12_gds.log 2>&1
+
+eco-partition: $(PARTITION_B0)/final/lpm_partition.v $(PARTITION_B0)/final/lpm_partition.gds
+
+signoff-b0: eco-partition
+	signoff run signoff/lpm_partition_b0.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0)/lpm_partition_b0
+
+.PHONY: eco-partition signoff-b0
+
+# The share bound must fail on the B0 layout with 4% of its cells resized.
+# This case is kept out of test-checks, which CI runs without a B0 layout.
+$(PARTITION_B0)/cases/eco_share_heavy.failed: $(PARTITION_B0)/11_eco.odb tests/cases/eco_share_heavy.tcl \
+                                              signoff/lpm_partition_b0.toml
+	@mkdir -p $(PARTITION_B0)/cases
+	@rm -f $@
+	CASE_INPUT=$(PARTITION_B0)/11_eco.odb CASE_OUTPUT=$(PARTITION_B0)/cases/eco_share_heavy.def \
+	  $(LAYOUT) tests/cases/eco_share_heavy.tcl > $(PARTITION_B0)/cases/eco_share_heavy_input.log 2>&1
+	@signoff run signoff/lpm_partition_b0.toml --only frozen,placement,goals -j $(SIGNOFF_JOBS) \
+	  -D layout=$(PARTITION_B0)/cases/eco_share_heavy.def --out $(SIGNOFF_B0)/eco_share_heavy \
+	  > $(PARTITION_B0)/cases/eco_share_heavy.log 2>&1 || true
+	@grep -q '^ *fail eco_share: ' $(PARTITION_B0)/cases/eco_share_heavy.log || { \
+	  echo "eco_share_heavy: the share bound passed a spoilt layout"; exit 1; }
+	@echo "eco_share_heavy: $$(grep -m 1 '^ *fail eco_share: ' $(PARTITION_B0)/cases/eco_share_heavy.log | sed 's/^ *//')"
+	@touch $@
+
+test-eco-share: $(PARTITION_B0)/cases/eco_share_heavy.failed
+
+.PHONY: test-eco-share

@@ -36,6 +36,7 @@ P8     partition  GDS, views                   +24.5    0         +12.7     0   
 P9     partition  GDS, views                   +46.4    0         +8.6      0         0      3,109       `partition_route.rst`_
 P10    partition  GDS, views                   +29.6    0         +9.4      0         0      3,095       `partition_route.rst`_
 P11    partition  GDS, views                   +45.5    0         +9.1      0         0      3,107       `top_port_buffers.rst`_
+P11B0  partition  B0 ECO, GDS, sign-off        +53.6    0         +6.1      --        0      3,108       `partition_b0.rst`_
 T1     top        placement, repair            -39.8    -224.8    +0.8      --        --     --          `top_ports_resets.rst`_
 T2     top        placement, repair            +41.0    0         +1.1      --        --     --          `top_ports_resets.rst`_
 T3     top        placement, repair            +46.7    0         +0.8      0.100     --     8,612       `top_ports_resets.rst`_
@@ -68,7 +69,9 @@ views.  P9 and T15 took the reset bypass built from kit cells in the RTL,
 P10 and T17 a buffer at each scan output, and P11 and T18 free test
 controls and held port buffers.  T19 is T18 with each port's net renamed
 in the fill stage, and T20 lays the top's M7 straps on the partitions'
-pitch.  P11 and T20 are the current layouts.  A dash marks a figure that
+pitch.  P11B0 is revision B0 of the partition, an ECO on P11; its hold is
+at FF with the 10 ps uncertainty of B0, and its timing is the sign-off
+command's.  P11 and T20 are the current layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 
 The SRAM stages of P11 and T20 had the worst setup slacks below at SS.  The
@@ -94,6 +97,7 @@ scratch (top)                   +81.2     +44.5
 .. _top_partition_reset.rst: top_partition_reset.rst
 .. _top_port_buffers.rst: top_port_buffers.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _partition_b0.rst: partition_b0.rst
 
 The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup

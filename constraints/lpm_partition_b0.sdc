@@ -1,0 +1,19 @@
+# ============================================================================
+# lpm_partition_b0.sdc : revision B0 margins, read after each mode's SDC
+# ============================================================================
+
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+# The aging guard band doubles the hold margin; setup keeps its 28 ps.
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+set_max_transition 75 [current_design]
+set_max_transition -clock_path 75 [get_clocks clk]
