@@ -646,7 +646,10 @@ their wires reach the update flops and the APB bridge.
 Each level has M1 and M2 rails under M5 and M6 straps.  Over each SRAM, M5
 straps join the macro's M4 supply bars to the M6 straps.  The partition's M6
 straps are its supply pins, and the top's M7 straps cross each partition and
-join them.
+join them.  The M7 pitch divides the partitions' pitch of 180.48 um into 18
+equal steps (10.026 um), with a VSS and VDD pair either side of each
+partition's centre line and one in the middle of each channel, so every
+partition sees the same straps.
 
 The static IR-drop limit of 3% is shared, 1.5% to the partition and 1.5% to
 the top, because the drops add.  The SRAM powers used in the analysis are

@@ -62,9 +62,9 @@ edges.
 3 Result
 ========
 
-The following table compares T19 and T20.  Timing is the flow's own, after
-extraction; the drop is the sign-off command's (T19 from its whole run,
-T20 from a run of the power and drop checks alone).
+The following table compares T19 and T20.  Flow figures are the flow's
+own, after extraction; the others are those of each layout's whole sign-off
+run.
 
 =====================================  ==========  ==========
 Figure                                 T19         T20
@@ -73,13 +73,25 @@ M7 strap pitch                         10.8 um     10.026 um
 M7 pins per net                        68          73
 static drop, VDD                       3.48%       0.69%
 static drop, VSS                       3.64%       0.73%
-setup WNS at SS                        +14.4 ps    +28.3 ps
-hold WNS at FF                         +12.9 ps    +12.0 ps
+setup WNS at SS, flow                  +14.4 ps    +28.3 ps
+hold WNS at FF, flow                   +12.9 ps    +12.0 ps
+setup slack, sign-off                  +17.2 ps    +28.6 ps
+hold slack, sign-off                   +12.5 ps    +11.8 ps
 router violations                      0           0
 standard cell area                     9,304 um2   9,272 um2
 power (sign-off)                       430.98 mW   431.14 mW
 =====================================  ==========  ==========
 
 The drop at the partitions' pins adds to the partition's own 0.86% (its
-whole run on P11) within the 3% of the specification.  The whole sign-off
-run of T20 is recorded in ``runs/signoff`` once it has finished.
+whole run on P11) within the 3% of the specification.
+
+The whole run of T20 took 1 h 49 min.  Every check passed, and the drop's
+two items too, but the run ended SIGNOFF FAIL on a third item of the drop
+check::
+
+   fail pending/*: nothing fails under the pending row lpm_top:ir: remove the row
+
+The T19 row was removed 44 minutes into the run, once a run of the power
+and drop checks alone had read 0.69% and 0.73%, and the whole run still
+judged the drop against it, so it had read ``signoff/pending`` earlier.  A whole run of T20 without the row
+has not been made.
