@@ -786,7 +786,25 @@ $(PARTITION_B0)/gds.sha: $(PARTITION_B0)/11_eco.odb $(GDS_MERGE_SCRIPT) tools/to
 $(PARTITION_B0)/final/lpm_partition.gds: $(PARTITION_B0)/gds.sha
 	$(call gds_merge,$(PARTITION_B0)/11_eco.def,$@,,) > $(PARTITION_B0)/logs/12_gds.log 2>&1
 
-eco-partition: $(PARTITION_B0)/final/lpm_partition.v $(PARTITION_B0)/final/lpm_partition.gds
+# The B0 partition's LEF and one timing view per corner, each corner in a
+# session of its own, as for A0.
+PARTITION_B0_VIEWS := $(PARTITION_B0)/abstract/lpm_partition.lef \
+                      $(foreach corner,ss tt ff,$(PARTITION_B0)/abstract/lpm_partition_$(corner).lib)
+
+$(PARTITION_B0)/abstract.sha: $(PARTITION_B0)/11_eco.odb $(PARTITION_B0)/final/lpm_partition.spef \
+                              flow/abstract.tcl constraints/lpm_partition_func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(PARTITION_B0_VIEWS) &: $(PARTITION_B0)/abstract.sha
+	@mkdir -p $(PARTITION_B0)/abstract
+	$(lpm_partition_b0_env) ABSTRACT_STAGE=11_eco ABSTRACT_CORNER=lef $(LAYOUT) flow/abstract.tcl \
+	  > $(PARTITION_B0)/logs/13_views_lef.log 2>&1
+	for corner in ss tt ff; do \
+	  $(lpm_partition_b0_env) ABSTRACT_STAGE=11_eco ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
+	    > $(PARTITION_B0)/logs/13_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+eco-partition: $(PARTITION_B0)/final/lpm_partition.v $(PARTITION_B0)/final/lpm_partition.gds $(PARTITION_B0_VIEWS)
 
 signoff-b0: eco-partition
 	signoff run signoff/lpm_partition_b0.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0)/lpm_partition_b0

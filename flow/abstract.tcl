@@ -12,11 +12,17 @@ if {$view ne "lef"} {
 
 source flow/setup.tcl
 
+# The routed stage: the fill stage of A0, or the ECO stage of B0
+set stage 10_fill
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+}
+
 set abstract_dir $flow_dir/abstract
 file mkdir $abstract_dir
 
 if {$view eq "lef"} {
-  read_db $flow_dir/10_fill.odb
+  read_db $flow_dir/$stage.odb
   write_abstract_lef -bloat_occupied_layers $abstract_dir/lpm_partition.lef
 } else {
   # The top's drivers sit on the other side of the pins, so the view is
@@ -27,7 +33,7 @@ if {$view eq "lef"} {
   # or the reset port would reach every reset pin through the bypass.
   set ::abstract_view 1
   set ::clock_tree_built 1
-  open_stage 10_fill
+  open_stage $stage
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   read_spef $flow_dir/final/lpm_partition.spef

@@ -62,6 +62,10 @@ route of the 62 nets ended with no violation after six iterations, and
 moved the wires of 103 neighbouring nets on the way, which the sign-off
 command counts as rerouted.
 
+The same target writes the B0 partition's views, each corner in a session
+of its own as for A0.  The LEF equals A0's byte for byte, since pins and
+outline are frozen.
+
 3 Sign-off
 ==========
 
