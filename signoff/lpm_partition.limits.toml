@@ -32,3 +32,8 @@ macro_mw.fakeram_256x128 = 4.0
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: near square, 52% starting utilization (168.5 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 28400.0

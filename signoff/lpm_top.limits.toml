@@ -81,3 +81,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min    = 984.0
+
+# outline at RTL freeze: 2:1, four partitions in a row with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 267000.0
