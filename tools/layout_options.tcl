@@ -13,3 +13,8 @@ set layout_options(cts) {-max_skew 30 -max_slew 60}
 # B0 hold repair: laypnr's hold repair also pads ends that already meet the
 # margin unless -hold_missed_only limits it to the ends that miss it.
 set layout_options(eco_hold) {-hold_missed_only}
+
+# Layers of a net: laypnr holds a net to a range of layers with its own
+# set_net_routing, which its global router keeps to. OpenROAD's router has
+# no such command.
+set layout_options(net_layers) {set_net_routing -layers}
