@@ -49,10 +49,15 @@ set middle [expr {$die_x1 / 2}]
 # Partitions
 # ----------------------------------------------------------------------------
 
-# Pins down, flush with the north core edge, in the order of their groups.
+# Pins down, in the order of their groups, below a strip of four rows along
+# the north core edge that holds the port buffers of the update and APB
+# wires, two rows clear of the partitions.
 # The x origin is a multiple of the M5 pitch (0.048 um), so the partition's
 # pins stand on the top's M5 tracks; its width and the channel are too.
-set part_y [expr {$core_y1 - $part_height}]
+set row_height  0.27
+set strip_rows  4
+set strip_gap   2
+set part_y [expr {$core_y1 - ($strip_rows + $strip_gap) * $row_height - $part_height}]
 set part_x0 [expr {$core_x0 + ($core_x1 - $core_x0 - 4 * $part_width - 3 * $part_channel) / 2}]
 set part_x0 [expr {round($part_x0 / 0.048) * 0.048}]
 for {set part 0} {$part < 4} {incr part} {
@@ -111,8 +116,7 @@ foreach inst [$block getInsts] {
 # Lookup and result ports at the centre of the south edge, clock in the
 # middle; reset, test and the top's own scan pins to the west of them. The
 # scan pins of the chains through a partition sit on the south edge below
-# that partition's scan pins. Update stream, APB and its clock and reset
-# enter from the north edge through the central channel, on M5 and M7.
+# that partition's scan pins.
 # The clock pin stands on the M5 track nearest the middle.
 set clock_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.096] -pin_size {0.024 0.192}
@@ -139,191 +143,236 @@ for {set part 0} {$part < 4} {incr part} {
     -region bottom:[expr {$centre - 5}]-[expr {$centre + 5}]
 }
 
+# The update, APB, pclk and presetn pins stand on the north edge over the
+# two middle partitions, either side of the central channel, each above
+# its wire down to the band. They are sorted by name, half on each side.
 set channel_left  [ord::dbu_to_microns [[[$block findInst u_part1] getBBox] xMax]]
 set channel_right [ord::dbu_to_microns [[[$block findInst u_part2] getBBox] xMin]]
-set_io_pin_constraint -pin_names [get_ports {upd_* apb_* pclk presetn}] \
-  -region top:[expr {$channel_left + 0.5}]-[expr {$channel_right - 0.5}]
+set wire_ports {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(upd_|apb_|pclk$|presetn$)} [$port getName]]} {
+    lappend wire_ports [$port getName]
+  }
+}
+set wire_ports [lsort -dictionary $wire_ports]
+set pin_pitch  0.864
+set pin_y      [expr {$die_y1 - 0.096}]
+set west_count [expr {([llength $wire_ports] + 1) / 2}]
+for {set index 0} {$index < [llength $wire_ports]} {incr index} {
+  if {$index < $west_count} {
+    set x [expr {$channel_left - 1.0 - ($west_count - 1 - $index) * $pin_pitch}]
+  } else {
+    set x [expr {$channel_right + 1.0 + ($index - $west_count) * $pin_pitch}]
+  }
+  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name [lindex $wire_ports $index] -layer M5 -location [list $x $pin_y] \
+    -pin_size {0.024 0.192}
+}
 
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
-# Taps
+# Rows and taps
 # ----------------------------------------------------------------------------
 
-# The channels between the partitions and the margins at the ends of
-# their row carry wires only, so the rows beside the partitions go before
-# the taps go in. Two islands of rows stay in the central channel for its
-# repeaters (below).
-set island_rows   14
-set row_height    0.27
-set channel_floor [ord::microns_to_dbu [expr {$part_y - 2.16}]]
-set islands {}
-foreach share {0.33 0.67} {
-  set bottom [expr {$part_y + $share * $part_height - $island_rows * $row_height / 2}]
-  set bottom [expr {$core_y0 + round(($bottom - $core_y0) / $row_height) * $row_height}]
-  lappend islands [list $bottom [expr {$bottom + $island_rows * $row_height}]]
+# The channels and the margins at the ends of the partition row carry
+# wires only, so the rows beside the partitions go before the taps go in.
+# The strip keeps its rows over the span of the update and APB pins only.
+set dbu         [$block getDbUnitsPerMicron]
+set row_floor   [ord::microns_to_dbu [expr {$part_y - 2.16}]]
+set strip_floor [ord::microns_to_dbu [expr {$core_y1 - $strip_rows * $row_height - 0.001}]]
+set pin_xs {}
+foreach name $wire_ports {
+  lappend pin_xs [[[$block findBTerm $name] getBBox] xMin]
 }
+set site_width [ord::microns_to_dbu 0.054]
+set core_left  [ord::microns_to_dbu $core_x0]
+set zone_x0 [expr {$core_left + (([tcl::mathfunc::min {*}$pin_xs] - 2 * $dbu - $core_left) / $site_width) * $site_width}]
+set zone_x1 [expr {$core_left + (([tcl::mathfunc::max {*}$pin_xs] + 2 * $dbu - $core_left) / $site_width + 1) * $site_width}]
 
-proc in_island {box} {
-  global islands channel_left channel_right
-  foreach island $islands {
-    lassign $island bottom top
-    if {[$box yMin] >= [ord::microns_to_dbu $bottom] - 1 && [$box yMax] <= [ord::microns_to_dbu $top] + 1 &&
-        [$box xMin] >= [ord::microns_to_dbu $channel_left] && [$box xMax] <= [ord::microns_to_dbu $channel_right]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-cut_rows -halo_width_x 2.16 -halo_width_y 2.16
+set strip_rows_kept {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $channel_floor && ![in_island $box]} {
+  if {[$box yMin] >= $strip_floor} {
+    lappend strip_rows_kept [list [$row getName] [$row getSite] [$box yMin] [$row getOrient]]
+  }
+}
+cut_rows -halo_width_x 2.16 -halo_width_y 2.16
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $row_floor} {
     odb::dbRow_destroy $row
   }
 }
+foreach row $strip_rows_kept {
+  lassign $row name site y orient
+  odb::dbRow_create $block $name $site $zone_x0 $y $orient HORIZONTAL \
+    [expr {($zone_x1 - $zone_x0) / $site_width}] $site_width
+}
 
+# The rows are cut already, and the tap step would cut them again by its
+# halo, strip rows included: it gets a smaller one upright.
 tapcell \
   -distance        25 \
   -tapcell_master  TAPCELL_ASAP7_75t_R \
   -endcap_master   TAPCELL_ASAP7_75t_R \
   -halo_width_x    2.16 \
-  -halo_width_y    2.16
+  -halo_width_y    0.27
 
 # ----------------------------------------------------------------------------
-# Channel repeaters
+# Update and APB wires
 # ----------------------------------------------------------------------------
 
-# The update, APB, pclk and presetn wires run 170 um down the central
-# channel between their north pins and the logic at its mouth. Unbuffered,
-# they read 280 to 295 ps of transition at SS against the 100 ps limit, and
-# still 225 to 255 ps when held to M7, so each gets a repeater in each
-# island and no stretch is longer than about 60 um. The islands hold these
-# repeaters only: they stand fixed, fillers take the rest of the islands'
-# rows, and the repairs leave the repeaters and their nets alone. The
-# specification keeps the channels plain; these islands are the one
-# exception, since no layer carries the wires far enough alone.
-set data_repeater  [$db findMaster BUFx4f_ASAP7_75t_R]
-set clock_repeater [$db findMaster BUFx6f_ASAP7_75t_L]
-set site_width     [ord::microns_to_dbu 0.054]
+# Each update and APB wire runs about 180 um on M7 over a middle partition,
+# from a buffer in the strip below its pin to one in the band's top rows.
+# At 0.16 um the wire has a fifth of the narrow one's resistance, so it
+# needs no repeater between its ends, which a plain channel could not hold.
+# The buffers and the wire are fixed and the repairs leave them alone.
+# The rule gives the width alone, since the technology's spacing table
+# already asks 0.072 um beside a wide wire, and a rule's spacing made the
+# global router take the wires off M7 into the channel.
+create_ndr -name wide_m7 -width {M7 0.16}
+set wide_rule [$block findNonDefaultRule wide_m7]
 
-# Free places in each island's rows, west to east and south to north, with
-# a gap of the given number of sites beside each.
-proc island_places {bottom top width {gap 1}} {
-  global site_width
-  set space [expr {$gap * $site_width}]
-  set taken {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    if {[in_island $box]} {
-      lappend taken [list [$box xMin] [$box xMax] [$box yMin]]
-    }
-  }
-  set places {}
-  set rows {}
+set data_driver  [$db findMaster BUFx12f_ASAP7_75t_R]
+set data_end     [$db findMaster BUFx6f_ASAP7_75t_R]
+set clock_driver [$db findMaster BUFx12f_ASAP7_75t_L]
+set clock_end    [$db findMaster BUFx6f_ASAP7_75t_L]
+
+# Rows that take the buffers, as segments {y x0 x1 orient}, and the spans
+# already taken in each.
+proc row_segments {low high} {
+  set segments {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[in_island $box] && [$box yMin] >= [ord::microns_to_dbu $bottom] - 1 &&
-        [$box yMax] <= [ord::microns_to_dbu $top] + 1} {
-      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    if {[$box yMin] >= $low && [$box yMin] < $high} {
+      lappend segments [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
     }
   }
-  foreach row [lsort -integer -index 0 $rows] {
-    lassign $row y x0 x1 orient
-    set x [expr {$x0 + $space}]
-    while {$x + $width + $space <= $x1} {
-      set clear 1
-      foreach cell $taken {
-        lassign $cell cx0 cx1 cy
-        if {$cy == $y && $x < $cx1 + $space && $x + $width > $cx0 - $space} {
-          set clear 0
-          set x [expr {$cx1 + $space}]
-          break
+  return [lsort -integer -decreasing -index 0 $segments]
+}
+
+proc taken_spans {segments} {
+  set taken [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach segment $segments {
+      if {[$box yMin] == [lindex $segment 0]} {
+        dict lappend taken [lindex $segment 0] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $taken
+}
+
+# The free place nearest to a centre x, one site clear of every other cell.
+proc free_place {segments takenVar centre width} {
+  upvar $takenVar taken
+  global site_width core_left
+  for {set step 0} {$step < 200} {incr step} {
+    foreach sign {1 -1} {
+      set x [expr {$centre - $width / 2 + $sign * $step * $site_width}]
+      set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
+      foreach segment $segments {
+        lassign $segment y x0 x1 orient
+        if {$x < $x0 + $site_width || $x + $width > $x1 - $site_width} {
+          continue
+        }
+        set clear 1
+        if {[dict exists $taken $y]} {
+          foreach span [dict get $taken $y] {
+            lassign $span left right
+            if {$x < $right + $site_width && $x + $width > $left - $site_width} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          dict lappend taken $y [list $x [expr {$x + $width}]]
+          return [list $x $y $orient]
         }
       }
-      if {$clear} {
-        lappend places [list $x $y $orient]
-        set x [expr {$x + $width + $space}]
-      }
     }
   }
-  return $places
+  error "no free place for a port buffer near x = [ord::dbu_to_microns $centre] um"
 }
 
-# Each net is cut twice: the port's side runs to the upper island, the
-# logic's side to the lower one.
-set channel_ports {}
-foreach port [$block getBTerms] {
-  if {[regexp {^(upd_|apb_|pclk$|presetn$)} [$port getName]]} {
-    lappend channel_ports [list [[$port getBBox] xMin] $port]
-  }
+proc place_fixed {inst place} {
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
 }
-set channel_ports [lmap entry [lsort -integer -index 0 $channel_ports] {lindex $entry 1}]
 
-set width [expr {max([$data_repeater getWidth], [$clock_repeater getWidth])}]
-lassign [lindex $islands 0] low_bottom low_top
-lassign [lindex $islands 1] high_bottom high_top
-set low_places  [island_places $low_bottom $low_top $width]
-set high_places [island_places $high_bottom $high_top $width]
-if {[llength $low_places] < [llength $channel_ports] || [llength $high_places] < [llength $channel_ports]} {
-  error "the channel islands hold [llength $low_places] and [llength $high_places] repeaters, not [llength $channel_ports]"
-}
+set north_rows  [row_segments $strip_floor [ord::microns_to_dbu $core_y1]]
+set south_rows  [row_segments [expr {$row_floor - 4 * [ord::microns_to_dbu $row_height]}] $row_floor]
+set north_taken [taken_spans $north_rows]
+set south_taken [taken_spans $south_rows]
 
 set count 0
-foreach port $channel_ports {
-  set master [expr {[$port getName] eq "pclk" ? $clock_repeater : $data_repeater}]
-  set net    [$port getNet]
-  set high   [odb::dbInst_create $block $master "channel_repeater_${count}_high"]
-  set low    [odb::dbInst_create $block $master "channel_repeater_${count}_low"]
-  set port_net   [odb::dbNet_create $block "channel_${count}_port"]
-  set middle_net [odb::dbNet_create $block "channel_${count}_middle"]
-  if {[$net getSigType] eq "CLOCK"} {
-    $port_net setSigType CLOCK
-    $middle_net setSigType CLOCK
+foreach name $wire_ports {
+  set port [$block findBTerm $name]
+  set net  [$port getNet]
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  if {$name eq "pclk"} {
+    set driver $clock_driver
+    set end    $clock_end
+  } else {
+    set driver $data_driver
+    set end    $data_end
+  }
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  if {$input} {
+    set north_master $driver
+    set south_master $end
+  } else {
+    set north_master $end
+    set south_master $driver
+  }
+  set north    [odb::dbInst_create $block $north_master "port_buffer_${count}_north"]
+  set south    [odb::dbInst_create $block $south_master "port_buffer_${count}_south"]
+  set pin_net  [odb::dbNet_create $block "port_wire_${count}_pin"]
+  set long_net [odb::dbNet_create $block "port_wire_${count}_long"]
+  if {[$net getSigType] eq "CLOCK" || $name eq "pclk"} {
+    $pin_net setSigType CLOCK
+    $long_net setSigType CLOCK
   }
   $port disconnect
-  $port connect $port_net
-  if {[$port getIoType] eq "INPUT"} {
-    [$high findITerm A] connect $port_net
-    [$high findITerm Y] connect $middle_net
-    [$low  findITerm A] connect $middle_net
-    [$low  findITerm Y] connect $net
+  $port connect $pin_net
+  if {$input} {
+    [$north findITerm A] connect $pin_net
+    [$north findITerm Y] connect $long_net
+    [$south findITerm A] connect $long_net
+    [$south findITerm Y] connect $net
   } else {
-    [$low  findITerm A] connect $net
-    [$low  findITerm Y] connect $middle_net
-    [$high findITerm A] connect $middle_net
-    [$high findITerm Y] connect $port_net
+    [$south findITerm A] connect $net
+    [$south findITerm Y] connect $long_net
+    [$north findITerm A] connect $long_net
+    [$north findITerm Y] connect $pin_net
   }
-  foreach {inst places} [list $high [lindex $high_places $count] $low [lindex $low_places $count]] {
-    lassign $places x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-  }
-  $port_net setDoNotTouch 1
-  $middle_net setDoNotTouch 1
+  set centre [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
+  place_fixed $north [free_place $north_rows north_taken $centre [$north_master getWidth]]
+  place_fixed $south [free_place $south_rows south_taken $centre [$south_master getWidth]]
+  $pin_net setDoNotTouch 1
+  $long_net setDoNotTouch 1
+  $long_net setNonDefaultRule $wide_rule
   incr count
 }
 
-# Fixed fillers take every free site of the islands, so placement and the
-# repairs find no room there. A placement blockage would do the same, but
-# the repeaters under it would count as cells outside the rows.
-set filler [$db findMaster FILLERxp5_ASAP7_75t_R]
-set fillers 0
-foreach island $islands {
-  lassign $island bottom top
-  foreach place [island_places $bottom $top [$filler getWidth] 0] {
-    lassign $place x y orient
-    set inst [odb::dbInst_create $block $filler "channel_filler_$fillers"]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr fillers
-  }
+# Held to M7, or the global router brings the wires down the channel,
+# where its vias and lower layers cost less than the way over the
+# partitions.
+if {$layout_options(net_layers) eq ""} {
+  error "the layout tool gives no way to hold the port wires to M7"
 }
-puts "channel: $count nets with two repeaters each, $fillers fillers"
+{*}$layout_options(net_layers) M7 [get_nets port_wire_*_long]
+puts "port wires: $count nets on M7 at 0.16 um, each with a buffer at either end"
 
 # ----------------------------------------------------------------------------
 # Report

@@ -29,6 +29,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.08
 
+# One more M6 pair over the strip of port buffers along the north core
+# edge, whose four rows the periodic pairs miss.
+set core_box    [[ord::get_db_block] getCoreArea]
+set core_height [ord::dbu_to_microns [expr {[$core_box yMax] - [$core_box yMin]}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 \
+  -offset [expr {$core_height - 0.54 - 0.336}] -number_of_straps 1
+
 # M7 straps on the partitions' pitch
 # An even number of pitches of at most 10.8 um spans the partitions' pitch,
 # so every partition sees the same straps, one pair stands on each

@@ -18,6 +18,43 @@ detailed_route \
   -verbose              1
 
 # ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# A violation that the router leaves is often a jog of one net against
+# itself or a neighbour. The nets named in the report lose their wires and
+# are routed again on their global routes, up to three times.
+proc violation_nets {file} {
+  set block  [ord::get_db_block]
+  set report [open $file]
+  set names  {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  close $report
+  return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set names [violation_nets $flow_dir/reports/route_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "route repair $round: [join $names {, }]"
+  foreach name $names {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  detailed_route \
+    -output_drc           $flow_dir/reports/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    $top_layer \
+    -verbose              1
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 

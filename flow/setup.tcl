@@ -92,7 +92,8 @@ set clock_layers  M4-$top_layer
 # Options that only the team's layout tool takes stand in the tool layer,
 # one list for each step; without that file every list is empty.
 array set layout_options {
-  cts {}
+  cts        {}
+  net_layers {}
 }
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
