@@ -18,3 +18,8 @@ set layout_options(eco_hold) {-hold_missed_only}
 # set_net_routing, which its global router keeps to. OpenROAD's router has
 # no such command.
 set layout_options(net_layers) {set_net_routing -layers}
+
+# Hold repair at the top: as for B0, only the ends that miss the margin get
+# a buffer. The partition keeps its padding, since its hold reads 4 to 6 ps
+# worse once it is timed flat in the top.
+set layout_options(top_hold) {-hold_missed_only}
