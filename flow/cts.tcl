@@ -68,7 +68,15 @@ detailed_placement
 # flat with the top.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+if {$level eq "lpm_top"} {
+  # Padding the ends that already met hold took 1,470 buffers at the top,
+  # most of them between a scan mux and its flop. Setup is repaired once
+  # more for the few that go in now.
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10 {*}$layout_options(top_hold)
+  repair_timing -setup
+} else {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
