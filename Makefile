@@ -277,7 +277,24 @@ check-floorplan-partition: $(PARTITION)/5_stitch.odb
 
 check-partition: check-placed-partition check-floorplan-partition
 
-.PHONY: check-placed-partition check-floorplan-partition check-partition
+# The top's channels and end margins, and its constraints, on the legalized
+# placement. In shift mode the check reads the partitions' rst_n pins as
+# unconstrained (their view's setup check against clk, reached from the
+# reset port through the test bypass), so it runs in func mode; sign-off's
+# constrained check covers both modes.
+TOP_CHECK_MODES := func
+
+check-placed-top: $(TOP)/6_place.odb
+	@for mode in $(TOP_CHECK_MODES); do \
+	  log=$(TOP)/logs/check_placed_$$mode.log; \
+	  $(lpm_top_env) CHECK_SDC=constraints/lpm_top_$$mode.sdc \
+	    CHECK_DB=$(TOP)/6_place.odb $(LAYOUT) flow/check_placed.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h -e '^FAIL' -e '^check_placed' $$log | sed "s/^/$$mode: /"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+.PHONY: check-placed-partition check-floorplan-partition check-partition check-placed-top
 
 # ----------------------------------------------------------------------------
 # Tests of the checks
@@ -313,6 +330,7 @@ $(eval $(call check_case,supply_open,check_placed,tests/cases/supply_open.tcl,^F
 $(eval $(call check_case,sram_flipped,check_floorplan,tests/cases/sram_flipped.tcl,^FAIL srams: .* not MY and R0))
 $(eval $(call check_case,chain_cut,check_floorplan,tests/cases/chain_cut.tcl,^FAIL scan: chain 2 leads from))
 $(eval $(call check_case,pin_north,check_floorplan,tests/cases/pin_north.tcl,^FAIL pins: test_mode .* not on the south edge))
+$(eval $(call check_case,channel_cell,check_placed,tests/cases/channel_cell.tcl,^FAIL channels: case_channel_buffer .* is in the channel between case_part1 and case_part2))
 
 .PHONY: test-checks
 
@@ -334,7 +352,8 @@ CI_BUILD          := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS           := 3
 CI_THREADS        := 5
-CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top
+CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top \
+                     placed-top
 CI_SETTINGS       := SYNTH_THREADS=$(CI_THREADS) LAYOUT_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_HELD           := $(foreach stage,synth 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch,-o $(PARTITION)/$(stage).sha)
 
@@ -401,6 +420,10 @@ ci-early-partition: ci-flow
 ci-synth-top: ci-flow
 	$(call ci_step,synth-top,$(MAKE) $(CI_HELD) synth-top)
 
+# The top's channels stay free of cells once it is placed.
+ci-placed-top: ci-synth-top
+	$(call ci_step,placed-top,$(MAKE) $(CI_HELD) check-placed-top)
+
 ci-early-top: ci-synth-top
 	$(call ci_step,early-top,signoff run signoff/lpm_top.toml \
 	  --early $(TOP)/synth/lpm_top.v --out $(CI_BUILD)/early-top -j $(CI_THREADS))
@@ -433,7 +456,11 @@ OWN_MODES   := func shift
 OWN_CORNERS := ss ff
 OWN_SEED    := 1
 OWN_CHECKS  := scan-partition scan-top reset flat slew-partition slew-top \
-               shares-partition shares-top
+               shares-partition shares-top channels-top
+
+# Clock slew is read at every corner of sign-off, TT included, and the
+# views list the parasitics of each.
+OWN_SLEW_CORNERS := ss tt ff
 
 # The kit models the RVT cells only. LVT and SLVT cells have the same
 # functions, so the simulation copy of a netlist names the RVT cell for each.
@@ -470,15 +497,17 @@ define own_views
 	final=$(2)/final/$(1); \
 	views=$(OWN)/$(1)/views; \
 	written=$$(awk '$$1 == "database" {print $$2}' $$views/views.txt 2>/dev/null); \
+	missing=$$(for corner in $(OWN_SLEW_CORNERS); do \
+	  grep -q "^spef_$$corner " $$views/views.txt 2>/dev/null || echo $$corner; done); \
 	if [ -z "$$db" ]; then \
 	  echo "$(1): no database in $(2)"; exit 1; \
 	elif [ -f $$final.v ] && [ -f $$final.spef ] && ! [ $$final.spef -ot $$db ]; then \
 	  printf '%-10s %s\n' level $(1) database $$db netlist $$final.v \
-	    $(foreach corner,$(OWN_CORNERS),spef_$(corner) $$final.spef) \
+	    $(foreach corner,$(OWN_SLEW_CORNERS),spef_$(corner) $$final.spef) \
 	    parasitics "extracted by the flow" tree yes > $$views/views.txt; \
-	elif [ "$$written" != "$$db" ] || [ $$db -nt $$views/views.txt ] || \
+	elif [ "$$written" != "$$db" ] || [ $$db -nt $$views/views.txt ] || [ -n "$$missing" ] || \
 	     [ scripts/level_views.tcl -nt $$views/views.txt ]; then \
-	  $($(1)_env) VIEWS_DB=$$db VIEWS_OUT=$$views \
+	  $($(1)_env) FLOW_CORNERS="$(OWN_SLEW_CORNERS)" VIEWS_DB=$$db VIEWS_OUT=$$views \
 	    $(LAYOUT) scripts/level_views.tcl > $$views/views.log 2>&1 || \
 	    { tail -n 5 $$views/views.log; exit 1; }; \
 	fi; \
@@ -555,19 +584,20 @@ own-flat: own-views-partition own-views-top
 	grep -h -e '^parasitics' -e '^clocks' $$log | sed 's/^/lpm_top: /'; \
 	exit $$failed
 
-# $(call own_slew,LEVEL): each mode and corner in a session of its own
+# $(call own_slew,LEVEL): each mode and corner of sign-off in a session of
+# its own, TT included
 define own_slew
 	@mkdir -p $(OWN)/$(1)/slew
 	@failed=0; \
 	for mode in $(OWN_MODES); do \
-	  for corner in $(OWN_CORNERS); do \
+	  for corner in $(OWN_SLEW_CORNERS); do \
 	    log=$(OWN)/$(1)/slew/$${mode}_$$corner.log; \
 	    $($(1)_env) CHECK_VIEWS=$(OWN)/$(1)/views CHECK_CORNER=$$corner \
-	    CHECK_SDC=constraints/$(1)_$$mode.sdc \
+	    CHECK_MODE=$$mode CHECK_SDC=constraints/$(1)_$$mode.sdc \
 	      $(LAYOUT) flow/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
 	    grep -h -m 5 '^FAIL' $$log | sed "s/^/$(1) $$mode $$corner: /"; \
 	    grep -h '^check_clock_slew' $$log | sed "s/^/$(1) $$mode $$corner: /"; \
-	    grep -q '^check_clock_slew' $$log || { tail -n 5 $$log; failed=1; }; \
+	    grep -q '^check_clock_slew' $$log || { tail -n 5 $$log | sed "s/^/$(1) $$mode $$corner: /"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed
@@ -594,6 +624,8 @@ own-shares-partition:
 
 own-shares-top:
 	$(call own_shares,lpm_top,$(TOP))
+
+own-channels-top: check-placed-top
 
 # Every check runs, and the table of results closes the output.
 own-checks:
@@ -632,7 +664,8 @@ endef
 # A spoilt copy of the stitched partition from a case script, and its views
 own_spoil      = CASE_INPUT=$(PARTITION)/5_stitch.odb CASE_OUTPUT=$(CASES)/$(1).odb \
                  $(LAYOUT) tests/cases/$(1).tcl > $(CASES)/$(1)/input.log 2>&1
-own_case_views = $(lpm_partition_env) VIEWS_DB=$(2) VIEWS_OUT=$(CASES)/$(1) \
+own_case_views = $(lpm_partition_env) FLOW_CORNERS="$(OWN_SLEW_CORNERS)" \
+                 VIEWS_DB=$(2) VIEWS_OUT=$(CASES)/$(1) \
                  $(LAYOUT) scripts/level_views.tcl > $(CASES)/$(1)/views.log 2>&1
 OWN_STITCHED  := $(PARTITION)/5_stitch.odb flow/setup.tcl flow/targets_signoff.tcl
 
@@ -667,8 +700,19 @@ $(eval $(call own_case,clock_weak_buffer, \
   $(call own_spoil,clock_weak_buffer) && \
   $(call own_case_views,clock_weak_buffer,$(CASES)/clock_weak_buffer.odb) && \
   $(lpm_partition_env) CHECK_VIEWS=$(CASES)/clock_weak_buffer CHECK_CORNER=ss \
-  CHECK_SDC=constraints/lpm_partition_func.sdc $(LAYOUT) flow/check_clock_slew.tcl, \
+  CHECK_MODE=func CHECK_SDC=constraints/lpm_partition_func.sdc $(LAYOUT) flow/check_clock_slew.tcl, \
   ^FAIL slew: net case_clock_leaf))
+
+# $(call clock_weak_case,MODE,CORNER): the same views at another mode or
+# corner, each of which must fail on the weak buffer too
+clock_weak_case = $(call own_case,clock_weak_buffer_$(1)_$(2), \
+  $(CASES)/clock_weak_buffer.failed flow/check_clock_slew.tcl, \
+  $(lpm_partition_env) CHECK_VIEWS=$(CASES)/clock_weak_buffer CHECK_CORNER=$(2) \
+  CHECK_MODE=$(1) CHECK_SDC=constraints/lpm_partition_$(1).sdc $(LAYOUT) flow/check_clock_slew.tcl, \
+  ^FAIL slew: net case_clock_leaf)
+
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_SLEW_CORNERS), \
+  $(if $(filter func_ss,$(mode)_$(corner)),,$(eval $(call clock_weak_case,$(mode),$(corner))))))
 
 # $(call own_shares_case,NAME,LEVEL,LINE): the shares check of LEVEL on a
 # spoilt stitched partition

@@ -4,8 +4,10 @@
 
 # One mode and one corner a session. CHECK_VIEWS is the folder whose
 # views.txt names the level's netlist and its SPEF of each corner, and
-# tells whether the tree is built; CHECK_SDC holds the mode's constraints.
+# tells whether the tree is built; CHECK_SDC holds the constraints of the
+# mode that CHECK_MODE names.
 set corner $::env(CHECK_CORNER)
+set mode   $::env(CHECK_MODE)
 set sdc    $::env(CHECK_SDC)
 set ::env(FLOW_CORNERS) $corner
 source flow/setup.tcl
@@ -121,7 +123,7 @@ dict for {name entry} $network {
 # Result
 # ----------------------------------------------------------------------------
 
-puts [format "%-12s %s at %s" level $level $corner]
+puts [format "%-12s %s, %s mode at %s" level $level $mode $corner]
 puts [format "%-12s %s" database $database]
 puts [format "%-12s %s" netlist [dict get $views netlist]]
 puts [format "%-12s %s" constraints $sdc]
@@ -136,7 +138,7 @@ foreach kind {port tree gate register block} {
 
 if {![dict size $network]} {
   puts "FAIL slew: no clock pin found"
-  puts "check_clock_slew: FAIL"
+  puts "check_clock_slew: FAIL, $mode $corner"
   exit 1
 }
 # Extracted parasitics must cover every clock net; the placement estimate
@@ -145,7 +147,7 @@ if {[llength $bare]} {
   set text "[llength $bare] clock nets have no parasitics, such as [lindex $bare 0]"
   if {[string match extracted* [dict get $views parasitics]]} {
     puts "FAIL annotation: $text"
-    puts "check_clock_slew: FAIL"
+    puts "check_clock_slew: FAIL, $mode $corner"
     exit 1
   }
   puts [format "%-12s %s" annotation $text]
@@ -171,12 +173,12 @@ if {[llength $misses] > 100} {
   puts "FAIL slew: [expr {[llength $misses] - 100}] more nets over the limit"
 }
 if {[llength $misses]} {
-  puts "check_clock_slew: FAIL, $pins_over of [dict size $network] clock pins on [llength $misses] nets over $clock_slew_max ps"
+  puts "check_clock_slew: FAIL, $mode $corner, $pins_over of [dict size $network] clock pins on [llength $misses] nets over $clock_slew_max ps"
   exit 1
 }
 set highest 0.0
 dict for {kind entry} $worst {
   set highest [expr {max($highest, [lindex $entry 1])}]
 }
-puts [format "check_clock_slew: PASS, %d clock pins, worst %.1f ps, at most %.0f ps" \
-  [dict size $network] $highest $clock_slew_max]
+puts [format "check_clock_slew: PASS, %s %s, %d clock pins, worst %.1f ps, at most %.0f ps" \
+  $mode $corner [dict size $network] $highest $clock_slew_max]

@@ -1,8 +1,9 @@
 # ============================================================================
-# check_placed.tcl : constraints, SRAMs and supplies of a placed level
+# check_placed.tcl : constraints, SRAMs, supplies and channels when placed
 # ============================================================================
 
 source flow/setup.tcl
+source flow/targets_signoff.tcl
 
 # CHECK_DB and CHECK_SDC name another database or mode than the flow's.
 set database $flow_dir/5_stitch.odb
@@ -156,6 +157,100 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+# The partitions stand in one row. Between neighbours, and between the core
+# edge and the partition at each end, the row's height carries wires only,
+# so any instance reaching in fails, taps and fillers included. Above and
+# below the row the core holds rows of its own.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $channel_master} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+
+if {[dict exists $channel_blocks $level] && [llength $partitions] != [dict get $channel_blocks $level]} {
+  fail channels "[llength $partitions] instances of $channel_master, not [dict get $channel_blocks $level]"
+}
+
+# Regions west to east: name, x from and to
+set regions {}
+if {[llength $partitions]} {
+  set first [lindex $partitions 0]
+  set last  [lindex $partitions end]
+  set row_bottom [[$first getBBox] yMin]
+  set row_top    [[$first getBBox] yMax]
+  foreach inst $partitions {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+    set row_top    [expr {max($row_top, [[$inst getBBox] yMax])}]
+  }
+
+  lappend regions [list "the west margin" [$core xMin] [[$first getBBox] xMin]]
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    if {[$west_box yMax] <= [$east_box yMin] || [$east_box yMax] <= [$west_box yMin]} {
+      fail channels "[$west getName] and [$east getName] do not stand in one row"
+    }
+    set width [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$width > [ord::microns_to_dbu $channel_max]} {
+      fail channels [format "%s and %s are %.3f um apart, against at most %.1f um" \
+        [$west getName] [$east getName] [ord::dbu_to_microns $width] $channel_max]
+    }
+    lappend regions [list "the channel between [$west getName] and [$east getName]" \
+      [$west_box xMax] [$east_box xMin]]
+  }
+  lappend regions [list "the east margin" [[$last getBBox] xMax] [$core xMax]]
+}
+
+set region_counts [dict create]
+foreach region $regions {
+  dict set region_counts [lindex $region 0] [dict create]
+}
+if {[llength $regions]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $channel_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $row_bottom || [$box yMin] >= $row_top} {
+      continue
+    }
+    foreach region $regions {
+      lassign $region name x0 x1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+        set master [[$inst getMaster] getName]
+        fail channels "[$inst getName] ($master) at [format "%.3f %.3f" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] um is in $name"
+        set counts [dict get $region_counts $name]
+        dict incr counts $master
+        dict set region_counts $name $counts
+      }
+    }
+  }
+}
+
+# A row in a channel would let placement or repair put a cell there later.
+if {[llength $regions]} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $row_bottom || [$box yMin] >= $row_top} {
+      continue
+    }
+    foreach region $regions {
+      lassign $region name x0 x1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+        fail channels "row [$row getName] at [format "%.3f %.3f" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] um reaches into $name"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
@@ -163,9 +258,25 @@ puts [format "%-12s %s" database $database]
 puts [format "%-12s %s" constraints $sdc]
 puts [format "%-12s %d" macros [llength $macros]]
 puts [format "%-12s %d" "supply pins" $supply_pins]
+if {![llength $regions]} {
+  puts [format "%-12s none, no %s at this level" channels $channel_master]
+}
+foreach region $regions {
+  lassign $region name x0 x1
+  set counts [dict get $region_counts $name]
+  set instances 0
+  set masters {}
+  dict for {master count} $counts {
+    incr instances $count
+    lappend masters "$count $master"
+  }
+  puts [format "%-12s %s, %.3f um wide from %.3f um, %d instances%s" channels $name \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns $x0] $instances \
+    [expr {$instances ? " ([join $masters {, }])" : ""}]]
+}
 
 set total 0
-foreach check {constraints endpoints macros supplies} {
+foreach check {constraints endpoints macros supplies channels} {
   set count 0
   if {[dict exists $failures $check]} {
     set count [dict get $failures $check]
