@@ -9,6 +9,8 @@ import lpm_model as model
 
 FULL_REBUILDS       = 250
 PARTIAL_REBUILDS    = 150
+SMALL_REBUILDS      = 50
+SMALL_KEYS          = 108
 STRUCTURED_REBUILDS = 150
 PROBE_GROUPS        = 20
 PROBES_PER_GROUP    = 500
@@ -78,12 +80,20 @@ def main():
     print()
 
     # cycles and insert rate
-    print("Idle slots   rebuild cycles   insert cycles   inserts/s at 1,023 entries")
+    print("Idle slots   rebuild cycles   attempt cycles   insert cycles   inserts/s at 1,023 entries")
     for name, rate in IDLE_RATES:
         cycles = sum(model.rebuild_cycles(log, rate) for log in full) / len(full)
+        successes = [attempt for log in full for attempt in log if attempt.success]
+        attempt = sum(model.attempt_cycles(each, rate) for each in successes) / len(successes)
         fast = model.insert_cycles(rate)
         per_insert = fast + (1 - free) * cycles
-        print("%-12s %14.0f   %13.0f   %26.0f" % (name, cycles, fast, model.CLOCK_HZ / per_insert))
+        print("%-12s %14.0f   %14.0f   %13.0f   %26.0f" % (name, cycles, attempt, fast, model.CLOCK_HZ / per_insert))
+    print()
+
+    # a small group, as in the top's workload run
+    small = [rebuild_group(engine, 32, rng.sample(range(1 << 36), SMALL_KEYS)) for _ in range(SMALL_REBUILDS)]
+    cycles = sum(model.rebuild_cycles(log, 1 / 64) for log in small) / len(small)
+    print("Random keys, %d per group: %.0f cycles per rebuild at 1 in 64" % (SMALL_KEYS, cycles))
     print()
 
     # stride-4 group of /16 routes with distinct next hops

@@ -339,9 +339,12 @@ def peel(scratch, keys):
 
             peeled_in_round += len(ready)
             remaining -= len(ready)
-            words += SCRATCH_WORDS
+
+            # the scan stops at the word of the last key
             if remaining == 0:
+                words += ready[-1] // 2 + 1
                 return PeelResult(order, "ok", round_number, words)
+            words += SCRATCH_WORDS
 
         if peeled_in_round == 0:
             return PeelResult(order, "stall", round_number, words)
@@ -415,6 +418,16 @@ def rebuild_attempt(placements, seeds=(0, 0, 0)):
 # Cycle estimate
 # ----------------------------------------------------------------------------
 
+# RTL costs of the rebuild phases, in cycles
+SEED_CYCLES   = 3
+CLEAR_CYCLES  = 256
+SCAN_CYCLES   = 1.25
+PEEL_KEY      = 1
+REPLAY_KEY    = 4
+ENCODE_CYCLES = 2 * SCRATCH_WORDS + 2
+SETTLE_CYCLES = 5
+
+
 def insert_cycles(idle_rate):
     """Cycles of an insert that finds a free cell.
 
@@ -425,35 +438,39 @@ def insert_cycles(idle_rate):
 
 
 def attempt_cycles(attempt, idle_rate):
-    """Cycle estimate of one rebuild attempt at a given idle-slot rate.
+    """Cycle account of one rebuild attempt at a given idle-slot rate.
 
-    Assumptions:
+    The terms follow the setup unit's rebuild phases:
 
+    * Three seed draws, then the three scratch SRAMs zeroed in 256 cycles.
     * Gather reads the 512 filter words of the group with one FLT_READ each,
-      in idle slots.  Each word carries two entries, and each entry updates
-      one cell in each scratch memory by a read and a write, so a word takes
-      at least 4 cycles.  A word costs max(1 / idle_rate, 4) cycles, plus 12
-      cycles of pipeline at the end.  An attempt that fails on a cell count
-      stops after its gather.
-    * Peel costs 2 cycles per scanned scratch word (256 words per table scan,
-      one table at a time) and 4 cycles per peeled key for the two partner
-      read-modify-writes.  A failed peel costs its scans up to the failure.
-    * Assign replays the same scans in reverse at the same cost: 2 cycles per
-      word and 4 per key (two partner reads, the cell write and the degree
-      recount).
-    * Encode rewrites every scratch word with its {value, degree} code, one
-      table at a time, at 2 cycles per word (768 words).
-    * Write-back takes 3 idle slots per index address, 128 addresses.
+      in idle slots, and each word's two cell updates need at least 4
+      cycles.  An attempt that fails on a cell count stops after its gather.
+    * Peel scans one table at a time.  The scan streams four scratch reads
+      in five cycles (1.25 a word) and stops at the word of its last key, and
+      each peeled key holds it for one cycle more.  A failed peel costs its
+      scans up to the failure.
+    * Assign replays every scan of every round in reverse, 768 words a round,
+      at 1.25 cycles a word and 4 cycles a key (the cell write and the wait
+      for the two partner values).
+    * Encode rewrites the three scratch SRAMs side by side, two cycles for
+      each of their 256 words.
+    * Write-back reads the two scratch words of each index address in two
+      idle slots, and the IDX_WRITE of the address goes out in the slot of
+      the next read, so 128 addresses and the seed switch take 258 slots.
+    * Five cycles let the last shadow reads drain.
     * Other commands wait, and nothing else uses the idle slots.
     """
-    cycles = FILTER_WORDS * max(1 / idle_rate, 4) + 12
+    slot = 1 / idle_rate
+    cycles = SEED_CYCLES + CLEAR_CYCLES + FILTER_WORDS * max(slot, 4)
     if attempt.reason == "count":
         return cycles
-    cycles += 2 * attempt.words_scanned + 4 * attempt.peeled
+    cycles += SCAN_CYCLES * attempt.words_scanned + PEEL_KEY * attempt.peeled
     if attempt.success:
-        cycles += 2 * attempt.words_scanned + 4 * attempt.keys
-        cycles += 2 * TABLES * SCRATCH_WORDS
-        cycles += 3 * WORDS / idle_rate
+        cycles += SCAN_CYCLES * TABLES * SCRATCH_WORDS * attempt.rounds + REPLAY_KEY * attempt.keys
+        cycles += ENCODE_CYCLES
+        cycles += (2 * WORDS + 2) * slot
+        cycles += SETTLE_CYCLES
     return cycles
 
 

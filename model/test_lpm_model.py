@@ -235,6 +235,9 @@ def test_r2_peel_order_and_replay():
     assert result.reason == "ok"
     assert result.order == [(1, 0, cell_of(1, 0)), (1, 1, cell_of(5, 0)), (1, 1, cell_of(6, 0))]
 
+    # table 0 is read whole, and the table 1 scan stops at the word of cell (6, 0)
+    assert result.words_scanned == model.SCRATCH_WORDS + cell_of(6, 0) // 2 + 1
+
     # replay by round in forward scan order: k1 misses
     value, _ = model.assign(scratch, result.order, rule="round")
     reads = [slot_read(value, placement) for placement in placements]
@@ -676,15 +679,22 @@ def test_lookups_match_plain_longest_prefix():
 
 def test_cycle_estimate():
     keys = model.SLOTS
-    success = model.Attempt((0, 0, 0), keys, True, "ok", 6, 6 * 768, keys)
+    success = model.Attempt((0, 0, 0), keys, True, "ok", 6, 5 * 768 + 100, keys)
     stall = model.Attempt((0, 0, 0), keys, False, "stall", 3, 3 * 768, 900)
     count = model.Attempt((0, 0, 0), keys, False, "count")
 
-    gather_slow = 512 * 64 + 12
+    # seeds and clear, then one FLT_READ per filter word, 4 cycles at the least
+    gather_slow = 3 + 256 + 512 * 64
     assert model.attempt_cycles(count, 1 / 64) == gather_slow
-    assert model.attempt_cycles(count, 1 / 2) == 512 * 4 + 12
-    assert model.attempt_cycles(stall, 1 / 64) == gather_slow + 2 * 3 * 768 + 4 * 900
-    full = gather_slow + 2 * (2 * 6 * 768 + 4 * keys) + 2 * 768 + 384 * 64
+    assert model.attempt_cycles(count, 1 / 2) == 3 + 256 + 512 * 4
+
+    # peel: 1.25 cycles a scanned word and one a peeled key
+    assert model.attempt_cycles(stall, 1 / 64) == gather_slow + 1.25 * 3 * 768 + 900
+
+    # replay of six rounds, encode, two idle slots an index address and the switch, settle
+    peel = 1.25 * (5 * 768 + 100) + keys
+    replay = 1.25 * 6 * 768 + 4 * keys
+    full = gather_slow + peel + replay + 2 * 256 + 2 + (2 * 128 + 2) * 64 + 5
     assert model.attempt_cycles(success, 1 / 64) == full
     assert model.rebuild_cycles([stall, success], 1 / 64) > full
     assert model.attempt_cycles(success, 1 / 2) < full / 2

@@ -2759,6 +2759,7 @@ seed_readback[group][table_index] = readback[table_index];
       lookup_all_routes();
       lk_mode = LK_OFF;
       ecc_every_group();
+      index_table_errors();
 
       // double index error in local group 0
       index_double_error(0);
@@ -2825,6 +2826,154 @@ seed_readback[group][table_index] = readback[table_index];
                             0, SYNDROME_SINGLE, 1'b1, addresses[0], addresses[1], addresses[2], what);
           route_delete(vrf, prefix, length, status);
           lookup_key_times(key, 2);
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Errors put into stored index words through the SRAM model
+    // ========================================================================
+
+    // code position of a data bit: the positions that are not powers of two, in order
+    function int data_position(int data_bit);
+      int position;
+      int count;
+      position = 0;
+      count    = -1;
+      while (count < data_bit) begin
+        position++;
+        if ((position & (position - 1)) != 0) begin
+          count++;
+        end
+      end
+      return position;
+    endfunction
+
+    // Inverts the bits of mask in one stored index word and returns the word as
+    // it was. No table write may fall on the same clock edge.
+    task index_word_flip(input int group, input int table_index, input int word, input logic [63:0] mask,
+                         output logic [63:0] old_word);
+      int taken;
+      @(negedge clocks.clk);
+      taken = fakeram7_128x64_backdoor::taken;
+      fakeram7_128x64_backdoor::name_parts[0] = $sformatf("u_part%0d", group / 3);
+      fakeram7_128x64_backdoor::name_parts[1] = $sformatf("g_group[%0d]", group % 3);
+      fakeram7_128x64_backdoor::name_parts[2] = $sformatf("g_index[%0d]", table_index);
+      fakeram7_128x64_backdoor::address       = word;
+      fakeram7_128x64_backdoor::mask          = mask;
+      fakeram7_128x64_backdoor::asked++;
+      cycles(2);
+      old_word = fakeram7_128x64_backdoor::word;
+      if (fakeram7_128x64_backdoor::taken != taken + 1) begin
+        fail($sformatf("back-door access to word %02h of table %0d in group %0d reached %0d memories, not one", word,
+                       table_index, group, fakeram7_128x64_backdoor::taken - taken));
+      end
+    endtask
+
+    // A new entry in lane 0 whose word in the table has address bit 1 set. The
+    // stored word gets a single error, or a double one, with its bit 21 high
+    // afterwards; lookups and the index log must show what the code promises.
+    task index_stored_error(int group, int table_index, bit double_error);
+      string       what;
+      logic [35:0] masked;
+      int          cells [3];
+      int          word;
+      int          status;
+      int          first_bit;
+      logic [63:0] mask;
+      logic [63:0] stored;
+      logic [63:0] seen;
+      logic [6:0]  syndrome_expected;
+      logic [31:0] address_expected;
+      int          corrected;
+      int          uncorrectable;
+      logic [31:0] address;
+      logic [31:0] syndrome;
+      localparam int LOOKS = 8;
+
+      what   = $sformatf("index table %0d %s error in group %0d", table_index, double_error ? "double" : "single", group);
+      masked = '1;
+      for (int attempt = 0; attempt < 100000 && masked === '1; attempt++) begin
+        logic [35:0] candidate;
+        candidate = sw.masked_of(group, {random_vrf(), 32'($urandom())});
+        sw.cells_of(group, candidate, cells);
+        if (cells[0] / 128 == 0 && ((cells[table_index] % 128) & 2) != 0
+            && !sw.entries.exists(sw.entry_id(group, candidate)) && !sw.needs_rebuild(group, candidate)) begin
+          masked = candidate;
+        end
+      end
+      if (masked === '1) begin
+        fail($sformatf("%s: no key found", what));
+        return;
+      end
+      route_add(masked[35:32], masked[31:0], sw.base[group], 16'h7000 + 16'(group * 4 + table_index * 2 + double_error),
+                status);
+      if (status != 0) begin
+        fail($sformatf("%s: insert of %09h not done", what, masked));
+        return;
+      end
+      sw.cells_of(group, masked, cells);
+      word             = cells[table_index] % 128;
+      address_expected = index_error_address(group, table_index, word);
+      index_cells_note(group, masked);
+
+      // the entry's cell in the stored word is in use
+      index_word_flip(group, table_index, word, '0, stored);
+      if (stored[3:0] == 4'd0) begin
+        fail($sformatf("%s: word %02h reads %016h through the back-door, with a free lane 0 cell", what, word, stored));
+      end
+      first_bit = stored[21] ? 22 : 21;
+      mask      = 64'(1) << first_bit;
+      if (double_error) begin
+        mask[0]           = 1'b1;
+        syndrome_expected = {1'b0, 6'(data_position(first_bit) ^ data_position(0))};
+      end else begin
+        syndrome_expected = {1'b1, 6'(data_position(first_bit))};
+      end
+
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
+      if (double_error) begin
+        error_index_active  = 1'b1;
+        error_index_group   = group;
+        error_index_word    = '{-1, -1, -1};
+        error_index_word[table_index] = word;
+        error_keys.push_back(masked);
+      end
+      index_word_flip(group, table_index, word, mask, seen);
+      lookup_key_times(masked, LOOKS);
+      if (double_error) begin
+        ecc_counts_expect(CLASS_INDEX, corrected, uncorrectable, 0, 0, LOOKS, LOOKS, syndrome_expected, 1'b1,
+                          address_expected, address_expected, address_expected, what);
+      end else begin
+        ecc_counts_expect(CLASS_INDEX, corrected, uncorrectable, LOOKS, LOOKS, 0, 0, syndrome_expected, 1'b1,
+                          address_expected, address_expected, address_expected, what);
+      end
+      irq_expect(IRQ_ECC, double_error, what);
+      reg_write(REG_IRQ_STATUS, 32'h1);
+
+      // the word put back is clean again
+      index_word_flip(group, table_index, word, mask, seen);
+      if (seen !== (stored ^ mask)) begin
+        fail($sformatf("%s: word %02h held %016h, written %016h", what, word, seen, stored ^ mask));
+      end
+      error_keys.delete();
+      error_index_active = 1'b0;
+      lookup_key_times(masked, 2);
+      ecc_read(CLASS_INDEX, corrected, uncorrectable, address, syndrome);
+      lookup_key_times(masked, LOOKS);
+      ecc_counts_expect(CLASS_INDEX, corrected, uncorrectable, 0, 0, 0, 0, syndrome_expected, 1'b1, address_expected,
+                        address_expected, address_expected, {what, " removed"});
+      route_delete(masked[35:32], masked[31:0], sw.base[group], status);
+    endtask
+
+    // tables 1 and 2 of local groups 0 and 2, which the injection does not reach
+    task index_table_errors();
+      int groups [2] = '{0, 2};
+      foreach (groups[index]) begin
+        for (int table_index = 1; table_index < 3; table_index++) begin
+          index_stored_error(groups[index], table_index, 1'b0);
+          index_stored_error(groups[index], table_index, 1'b1);
         end
       end
     endtask
@@ -3052,6 +3201,64 @@ seed_readback[group][table_index] = readback[table_index];
     endtask
 
     // ========================================================================
+    // Test: a group enabled in the first access after rst_n
+    // ========================================================================
+
+    // The write completes without apb_slverr while the partitions still clear
+    // their tables, so the group must hit once routes are in it.
+    task test_clear_config();
+      int          status;
+      int          result;
+      logic [31:0] unused;
+      bit          slverr;
+      bit          aborted;
+      int          waits;
+      int          group;
+      logic [35:0] seeds [3];
+
+      group    = 1;
+      vrf_pool = '{4'd0, 4'd1};
+      x_checks = 1'b0;
+      rst_n    = 1'b0;
+      presetn  = 1'b0;
+      core_state_lost();
+      lk_mode  = LK_OFF;
+      cycles(4);
+      apb_reset_hold();
+      presetn = 1'b1;
+      cycles(core_reset_cycles);
+      @(negedge clocks.pclk);
+      fork
+        apb_transfer(1'b1, group_reg(group, GROUP_CTRL), ctrl_value(16, 2, 1'b1), unused, slverr, waits, aborted, 1'b1);
+        core_reset_set(1'b1);
+      join
+      while (slverr && !aborted && cycle - release_cycle < CLEAR_CYCLES / 4) begin
+        apb_transfer(1'b1, group_reg(group, GROUP_CTRL), ctrl_value(16, 2, 1'b1), unused, slverr, waits, aborted);
+      end
+      x_checks = 1'b1;
+      if (slverr || aborted) begin
+        fail("GROUP_CTRL write after the release of rst_n not accepted");
+      end
+      note($sformatf("GROUP_CTRL(%0d) written %0d cycles after the release of rst_n", group, cycle - release_cycle));
+      seeds = '{36'd0, 36'd0, 36'd0};
+      sw.seed[group]        = seeds;
+      sw.base[group]        = 16;
+      sw.stride[group]      = 2;
+      sw.enabled[group]     = 1'b1;
+      sw.seeds_known[group] = 1'b1;
+      sw.degrees_recount(group);
+      wait_clear_done("clear_config");
+      reg_expect(group_reg(group, GROUP_CTRL), ctrl_value(16, 2, 1'b1), "GROUP_CTRL after the clear");
+
+      for (int index = 0; index < 20; index++) begin
+        route_add_random(group, status);
+      end
+      fence();
+      command_done(result);
+      lookup_all_routes();
+    endtask
+
+    // ========================================================================
     // Test: one full group and every leaf
     // ========================================================================
     task test_fill();
@@ -3142,6 +3349,7 @@ seed_readback[group][table_index] = readback[table_index];
         "ecc":      test_ecc();
         "reset":    test_reset();
         "fill":     test_fill();
+        "clear_config": test_clear_config();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
       cycles(LATENCY + 4);
