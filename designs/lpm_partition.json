@@ -73,7 +73,8 @@
       "+test=review",
       "+test=ecc",
       "+test=reset",
-      "+test=reset +seed=2 +period_ns=1.37"
+      "+test=reset +seed=2 +period_ns=1.37",
+      "+test=clear_config"
     ]
   },
   "spec": "doc/partition.rst",

@@ -460,8 +460,11 @@ module lpm_setup
   assign cmd_op_grant = work_grant && !rb_active;
   assign rb_op_grant  = work_grant && rb_active;
 
-  // a push for the group of a command in progress waits for the command
-  assign cfg_hold = cmd_active && (cfg_req_grp == cmd_grp);
+  // A push for the group of a command in progress waits for the command.
+  // Every push also waits for the memory clear, since a partition drops
+  // operations while it clears its tables. The top's clear ends well after
+  // the partitions' clear, so its flag stands for both.
+  assign cfg_hold = (cmd_active && (cfg_req_grp == cmd_grp)) || !clear_done;
 
   lpm_setup_op u_op (
     .clk           (clk),
