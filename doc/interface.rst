@@ -297,7 +297,13 @@ Registers are 32 bits wide at word addresses, and reset to zero except ID.  A wr
 register, or to an address not listed, is ignored and answered without error.
 While the core is in reset every access completes at once with
 ``apb_slverr`` high and ``apb_rdata`` zero.  Other accesses wait for the
-core (``apb_ready`` low) and complete in the order given.
+core (``apb_ready`` low) and complete in the order given.  An accepted write
+to a GROUP_CTRL or seed register also waits until the memory clear has
+finished (STATUS.ready).  A write made during the clear keeps ``apb_ready``
+low until the clear ends, 2,048 ``clk`` cycles after the release of
+``rst_n``, and completes a few ``pclk`` cycles later.  A write that
+completes without ``apb_slverr`` has taken effect in the engine.  Reads and
+the other writes are not held by the clear.
 
 ========  ================  ====  =============================================
 Address   Name              Type  Fields

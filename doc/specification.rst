@@ -295,7 +295,9 @@ A configuration write from APB (GROUP_CTRL or a seed) becomes a CFG_WRITE in an
 idle slot.  It is issued between two table operations, also during a rebuild
 of another group.  One for the group of a command in progress waits for the
 command to finish, and one for a group under rebuild is refused with
-``apb_slverr`` (Hornblende-LPM interface, section 6).
+``apb_slverr`` (Hornblende-LPM interface, section 6).  Every configuration
+write also waits for the end of the memory clear (section 5.4), and its APB
+access keeps ``apb_ready`` low until the CFG_WRITE has been issued.
 
 4.3 Degree-one insert
 ---------------------
@@ -441,19 +443,25 @@ uncorrectable write-back cell, lookups that read the damaged word give
 --------------------------------
 
 Let I be the mean number of cycles per idle slot (64 at the least), n the
-group's entries and R the peel rounds.  The scans read one scratch word per
-cycle, and each key costs two cycles in the peel and two in the replay.  One
-attempt then takes
+group's entries, R the peel rounds and w the scratch words that the peel
+reads.  The seed draws and the scratch clear take 259 cycles, and the gather
+one idle slot per filter word.  The scans stream four scratch reads in five
+cycles, and the peel stops at the word of its last key, so w is at most
+768 R.  Each key costs one cycle in the peel and four in the replay.  The
+encode pass rewrites the three scratch SRAMs side by side in 514 cycles.  The
+write-back reads the two scratch words of each index address in two idle
+slots, and each IDX_WRITE goes out in the slot of the next read, so the 128
+addresses and the seed switch take 258 slots.  One attempt then takes
 
-    T = 256 + 512 x max(I, 4) + 2 x (768 R + 2 n) + 258 I cycles.
+    T = 259 + 512 x max(I, 4) + 1.25 x (w + 768 R) + 5 n + 519 + 258 I cycles.
 
-At full load (n = 1,024), R = 7 and I = 64, this is 256 + 32,768 + 14,848 +
-16,512 = 64,384 cycles.  An attempt fails mainly when two keys of one lane share
-all three cells, expected 4 x (256 x 255 / 2) / 128^3 = 0.062 times, so about
-6% of attempts fail.  A failed attempt costs its clear, gather and peel, about
-40,400 cycles, so a rebuild averages about 67,000 cycles (63 us), during which
-``upd_ready`` stays low.  Eight failures in a row occur about once in 6 x 10^9
-rebuilds.
+At full load (n = 1,024), R = 7, w = 768 R and I = 64, this is 259 + 32,768 +
+13,440 + 5,120 + 519 + 16,512 = 68,618 cycles.  An attempt fails mainly when
+two keys of one lane share all three cells, expected 4 x (256 x 255 / 2) /
+128^3 = 0.062 times, so about 6% of attempts fail.  A failed attempt costs its
+clear, gather and peel, about 40,000 cycles, so a rebuild averages about
+71,000 cycles (67 us), during which ``upd_ready`` stays low.  Eight failures in
+a row occur about once in 6 x 10^9 rebuilds.
 
 An INSERT with a free cell takes four idle slots, 256 cycles at I = 64.  The
 sustained insert rate into one group at I = 64 follows in the table below,
@@ -463,30 +471,34 @@ lower fill.
 =========  =====================  ====================  =====================
 Entries    Free cell (P)          Cycles per insert     Inserts per second
 =========  =====================  ====================  =====================
-512        0.75                   17,200                62,000
-768        0.53                   31,700                33,000
-896        0.44                   38,000                28,000
-1,023      0.35                   43,500                24,000
+512        0.75                   18,000                59,000
+768        0.53                   33,600                32,000
+896        0.44                   40,000                26,000
+1,023      0.35                   46,400                23,000
 =========  =====================  ====================  =====================
 
-The reference model measures the same quantities.  Its figures are entered in
-the following table beside the estimates.
+The reference model counts the same phases, with the peel and replay of the
+keys that it draws, and measures the same quantities.  Its figures, printed
+by the model's figure script, are entered in the following table beside the
+estimates.
 
 =====================================  ==========  ==================================
 Quantity                               Estimate    Reference model
 =====================================  ==========  ==================================
-free cell at 1,023 entries             0.35        0.351
-peel rounds at 1,024 entries           7           6.4 mean, 13 at most
-failed attempts at 1,024 entries       6%          6.4%
-cycles per attempt, I = 64             64,384      85,500
-cycles per rebuild, I = 64             67,000      89,067
-inserts per second at 1,023, I = 64    24,000      18,229
+free cell at 1,023 entries             0.35        0.353
+peel rounds at 1,024 entries           7           6.3 mean, 13 at most
+failed attempts at 1,024 entries       6%          3.8% (10 of 260)
+cycles per attempt, I = 64             68,618      66,952
+cycles per rebuild, I = 64             71,000      68,624
+inserts per second at 1,023, I = 64    23,000      23,705
 =====================================  ==========  ==================================
 
-The model's cycle counts assume three idle slots for each write-back address
-and a separate pass per peeled key, which the RTL does not need.  The setup
-unit's own bench measured 65,100 cycles for a one-attempt rebuild of 1,000
-keys at I = 64, and 67,000 per rebuild on average, close to the estimate.
+The top's workload run (``+test=workload`` of the top's bench, the sign-off
+figure ``bench_rebuild_cycles``) read a REBUILD_CYCLES of 52,083 for a
+one-attempt rebuild of 108 entries at I = 64.  The model gives 52,257 cycles
+per rebuild of 108 random keys at I = 64, within 0.4%.  The setup unit's own
+bench measured 65,100 cycles for a one-attempt rebuild of 1,000 keys at I =
+64, and 67,000 per rebuild on average.
 
 5 Resets and clocks
 ===================
@@ -577,6 +589,15 @@ partition clears its index and filter SRAMs in 256 cycles, starting two or
 three edges after the top.  For 2,048 cycles lookups are answered with
 ``rs_valid`` high and ``rs_hit`` and ``rs_error`` low, and ``upd_ready`` then
 rises.
+
+A partition drops every table operation while it clears, so the top sends
+none until its own clear has ended, which is long after the partitions' clear.
+Update commands wait behind ``upd_ready``.  The setup unit holds a
+configuration write from APB until the clear ends, and the register block
+keeps the access waiting with ``apb_ready`` low meanwhile.  A GROUP_CTRL or
+seed write in the first access after the release of ``rst_n`` thus completes
+about 2,100 cycles after the release and takes effect in its partition.
+Reads, and writes to other registers, are answered during the clear.
 
 6 Floorplan, power and clocking
 ===============================
@@ -776,6 +797,9 @@ checks are listed in the following table.
      - each reset alone and both together at the minimum lengths, from a
        random start state, in mid-traffic and in each cycle of an APB
        transfer, and an access in the first cycle after each reset
+   * - ``+test=clear_config``
+     - a GROUP_CTRL write in the first APB access after ``rst_n``, during
+       the memory clear, and the group's routes all hit afterwards
    * - ``+test=fill``
      - all 8,192 leaves, one group of 1,024 entries, a stride-4 group of
        single-leaf entries, all keys checked
@@ -799,7 +823,10 @@ checks are listed in the following table.
 9.1 RTL freeze
 --------------
 
-The RTL is frozen at commit cba6867, on which the partition's whole
-sign-off run passed its function, logic, timing, layout and deck checks.
-From then on a change to the RTL needs a reason from a report, a review
-finding or a failing test.
+The RTL is frozen at commit 081e517.  The partition's RTL is the
+same as at commit cba6867, on which the partition's whole sign-off run passed
+its function, logic, timing, layout and deck checks.  The freeze commit
+changes only the top's setup unit, which holds configuration writes until the
+memory clear has ended (section 5.4), since ``+test=clear_config`` showed a
+write made during the clear lost in its partition.  From then on a change to
+the RTL needs a reason from a report, a review finding or a failing test.
