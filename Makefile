@@ -780,17 +780,23 @@ unit:
 # ----------------------------------------------------------------------------
 
 # Both levels from synthesis to GDS and views, then the sign-off command on
-# each level (partition first, since the top's check of levels reads its
-# run), then the project's own checks. Every part runs even when one before
-# it fails, and the target fails if any did.
+# each level, then the project's own checks. The partition's run comes
+# first, since the top's check of levels reads it. The top's run, the
+# longest, then goes on 8 cores beside the partition's B0 run and the own
+# checks on 4. Every part runs even when one before it fails, and the
+# target fails if any did.
 SIGNOFF_OUT := build/signoff
 
 signoff: all eco-partition
-	+@failed=0; \
-	signoff run signoff/lpm_partition.toml --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
-	signoff run signoff/lpm_top.toml --out $(SIGNOFF_OUT)/lpm_top || failed=1; \
-	signoff run signoff/lpm_partition_b0.toml --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	+@mkdir -p $(SIGNOFF_OUT); \
+	failed=0; \
+	signoff run signoff/lpm_partition.toml -j 8 --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
+	signoff run signoff/lpm_top.toml -j 8 --out $(SIGNOFF_OUT)/lpm_top \
+	  > $(SIGNOFF_OUT)/lpm_top.txt 2>&1 & top=$$!; \
+	signoff run signoff/lpm_partition_b0.toml -j 4 --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT_THREADS=4 own-checks || failed=1; \
+	wait $$top || failed=1; \
+	cat $(SIGNOFF_OUT)/lpm_top.txt; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
