@@ -646,20 +646,31 @@ Item                           Count   Size (um)        Area (um2)
 partitions                     4       170 x 170        115,600
 ``fakeram7_2048x39`` (leaf)    4       20.33 x 166.6    13,548
 ``fakeram_256x64`` (scratch)   3       16.72 x 42.0     2,107
-standard cells (estimate)      18,000  0.15 um2 each    2,700
+standard cells (T24)           66,810  0.137 um2 each   9,166
 die                                    730 x 365        266,450
 =============================  ======  ===============  ============
 
 The width follows the partition row and the height the 2:1 ratio, so the band
-of about 190 um below the partitions is only 13% filled and mostly serves the
-broadcast and result wiring.  The ``lk_`` and ``rs_`` ports and their flops
+of about 190 um below the partitions is about 40% filled and mostly serves the
+broadcast, result and read-data wiring.  The ``lk_`` and ``rs_`` ports and their flops
 are at the centre of the south edge.  The broadcast flops (E2, E4) and the
 result-capture flops (E9) stand under each partition.  The four leaf SRAMs
 stand in two mirrored pairs at the centre of the band, near the south edge,
 with their read-data pins (the lower part of the pin edge) towards the ``rs_``
-flops.  The scratch SRAMs and the setup unit sit beside them.  The ``upd_`` and
-``apb_`` ports are on the north edge above the central channel, through which
-their wires reach the update flops and the APB bridge.
+flops.  The scratch SRAMs and the setup unit sit beside them.
+
+The channels between the partitions and the margins at the ends of their row
+are plain: they hold wires only, and no row, cell, tap or filler.  The
+``upd_``, ``apb_``, ``pclk`` and ``presetn`` pins are on the north edge over the
+two middle partitions, either side of the central channel, 0.864 um apart.
+The partitions stand 1.62 um below the north core edge, leaving a strip of
+four rows there.  Each of these nets that is read or driven runs on M7 at
+0.16 um straight over a partition, about 180 um, between a fixed buffer in
+the strip below its pin and a fixed buffer in the band's top rows, which
+serves the update flops and the APB bridge.  The wide wire has a fifth of the
+narrow wire's resistance, so no repeater is needed between the ends, and the
+transition at either end stays under 75 ps at SS in A0.  B0 can add no cell
+over a partition, so this also holds for B0.
 
 6.3 Power
 ---------
@@ -670,7 +681,8 @@ straps are its supply pins, and the top's M7 straps cross each partition and
 join them.  The M7 pitch divides the partitions' pitch of 180.48 um into 18
 equal steps (10.026 um), with a VSS and VDD pair either side of each
 partition's centre line and one in the middle of each channel, so every
-partition sees the same straps.
+partition sees the same straps.  One more M6 pair runs along the strip of
+rows above the partitions, whose rails the periodic M6 pairs miss.
 
 The static IR-drop limit of 3% is shared, 1.5% to the partition and 1.5% to
 the top, because the drops add.  The SRAM powers used in the analysis are
@@ -736,30 +748,44 @@ sign-off configuration with the same limits.
 8 Sizes
 =======
 
-The size estimates are given in the following table.
+The planned sizes are given in the following table.  The first estimates
+counted the top's synthesized logic alone.  The corrected plan counts the
+routed standard cells without taps, endcaps and fillers, as measured on
+the layouts P11 and T24 (the run record of cell counts gives each cell's
+origin).
 
-======================  ============  ============  ==============  ========
+======================  ============  ============  ==============  ===================
 Level                   Cells         SRAMs         Groups          Source
-======================  ============  ============  ==============  ========
-partition               22,000        15            3               estimate
-top                     18,000        7                             estimate
-all levels              106,000       67            12              estimate
-partition               13,831        15            3               synthesis
-partition               20,556        15            3               placement
-top                     35,910        7                             synthesis
-top                     63,976        7                             placement
-======================  ============  ============  ==============  ========
+======================  ============  ============  ==============  ===================
+partition               22,000        15            3               first estimate
+top                     18,000        7                             first estimate
+all levels              106,000       67            12              first estimate
+partition               14,000        15            3               synthesis (P11)
+partition               22,100        15            3               routed (P11), plan
+top                     34,500        7                             synthesis (T24)
+top                     66,800        7                             routed (T24), plan
+all levels              155,100       67            12              routed, plan
+======================  ============  ============  ==============  ===================
 
-The measured rows come from the first synthesis and placement of the full
-RTL.  Three groups per partition were kept: the 22,000-cell estimate is a
-placed figure, and three groups place at 20,556 cells where four would place
-at about 26,500 (the run record of the first synthesis gives the
-derivation).
+The partition's estimate held.  The top's routed count is 3.7 times the
+first estimate for three reasons.  Its 6,153 datapath registers with an
+asynchronous reset map to a flop without a scan twin, so each takes a scan
+mux, and with the scan enable and reset trees and the tie cells of the set
+pins they add about 8,700 cells (11% of the top's cell area).  Synthesis
+leaves its nets unbuffered, and placement and the repairs add about 23,000
+buffers, 3,500 of them on the four 192-bit read-data buses from the
+partitions.  The rest is the clock tree (842 buffers), hold repair (575)
+and the port and wire buffers (303).  Resetting only the control registers
+would remove most of the first share, which is an RTL change and stands as
+an area and power item.
 
 Three groups per partition is planned, and 2 to 4 are acceptable after the
 first synthesis.  Each group keeps 1,024 entries, so the lookup rate is
 unchanged, and the SRAM count, floorplan and group count of the interface
-follow the choice.
+follow the choice.  Three groups were kept, since the 22,000-cell estimate
+is a placed figure and three groups placed at 20,556 cells where four would
+place at about 26,500 (the run record of the first synthesis gives the
+derivation).
 
 9 Verification plan
 ===================

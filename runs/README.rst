@@ -57,6 +57,10 @@ T17    top        GDS                          +34.2    0         +11.9     0   
 T18    top        GDS                          +14.4    0         +12.9     0         0      9,304       `top_port_buffers.rst`_
 T19    top        GDS, sign-off                +14.4    0         +12.9     0         0      9,304       `top_signoff.rst`_
 T20    top        GDS, sign-off                +28.3    0         +12.0     0         0      9,272       `top_signoff.rst`_
+T21    top        global route                 -230.1   -12,473   +10.4     60        --     --          `top_channel.rst`_
+T22    top        global route                 -52.4    -368.5    +12.6     78        --     --          `top_channel.rst`_
+T23    top        GDS                          +36.8    0         +12.1     14        0      9,226       `top_channel.rst`_
+T24    top        GDS, sign-off                +27.6    0         +6.3      2         0      9,166       `top_cells.rst`_
 =====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -69,12 +73,15 @@ views.  P9 and T15 took the reset bypass built from kit cells in the RTL,
 P10 and T17 a buffer at each scan output, and P11 and T18 free test
 controls and held port buffers.  T19 is T18 with each port's net renamed
 in the fill stage, and T20 lays the top's M7 straps on the partitions'
-pitch.  P11B0 is revision B0 of the partition, an ECO on P11; its hold is
-at FF with the 10 ps uncertainty of B0, and its timing is the sign-off
-command's.  P11 and T20 are the current layouts.  A dash marks a figure that
+pitch.  T21 to T23 run the update and APB wires on wide M7 over the
+middle partitions in place of the channel islands, and T24 takes the RTL of
+commit 081e517 and limits the top's hold repair to the ends that miss.
+P11B0 is revision B0 of the partition, an ECO on P11; its hold is at FF
+with the 10 ps uncertainty of B0, and its timing is the sign-off command's.
+P11 and T24 are the current layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 
-The SRAM stages of P11 and T20 had the worst setup slacks below at SS.  The
+The SRAM stages of P11 and T24 had the worst setup slacks below at SS.  The
 read stage starts at the SRAM's clock, and the address stage ends at its
 address, data and enable pins.
 
@@ -83,8 +90,8 @@ SRAM stage                      Read ps   Address ps
 ==============================  ========  ==========
 index, E4 to E5 (partition)     +54.0     +45.5
 filter, E6 to E7 (partition)    +71.7     +69.7
-leaf, E10 to E11 (top)          +143.8    +77.0
-scratch (top)                   +81.2     +44.5
+leaf, E10 to E11 (top)          +114.5    +86.0
+scratch (top)                   +83.4     +44.0
 ==============================  ========  ==========
 
 .. _partition_channels.rst: partition_channels.rst
@@ -98,10 +105,11 @@ scratch (top)                   +81.2     +44.5
 .. _top_port_buffers.rst: top_port_buffers.rst
 .. _top_signoff.rst: top_signoff.rst
 .. _partition_b0.rst: partition_b0.rst
+.. _top_cells.rst: top_cells.rst
 
 The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup
 port into its first flops.
 
-Pictures of the routed levels (P11 and T18), signal wires only:
+Pictures of the routed levels (P11 and T24), signal wires only:
 ``lpm_partition.png`` and ``lpm_top.png``.

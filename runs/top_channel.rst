@@ -1,69 +1,85 @@
 .. ============================================================================
-.. top_channel.rst : repeaters for the wires down the central channel
+.. top_channel.rst : update and APB wires over the middle partitions
 .. ============================================================================
 
-==================================
-Top central channel repeaters
-==================================
+===========================================
+Top update and APB wires over the partitions
+===========================================
 
 1 Cause
 =======
 
-The update, APB, ``pclk`` and ``presetn`` pins stand on the north edge above
-the central channel, and their flops at its mouth, 173 um further south.
-The 150 nets had no repeater, and at T4 they broke the 100 ps transition
-limit at SS::
-
-   apb_ready                             100.00  275.12 -175.12 (VIOLATED)
-   apb_rdata[7]                          100.00  265.58 -165.58 (VIOLATED)
-
-On T4's placement, global routes with estimates from them gave 278 to
-294 ps on these nets, and still 226 to 253 ps with the nets held to M7.
-A wide rule does not fit either: M7 takes only widths of 0.032 um or
-0.16 um and more, and the 12 um channel, less its M7 straps, holds about
-170 tracks at the narrow width for the 150 nets.  Repeaters at the mouth
-leave the 173 um wire as it is.  The wires need a repeater part way down,
-which takes rows in the channel.
+The update, APB, ``pclk`` and ``presetn`` pins stand on the north edge, and
+their flops at the mouth of the central channel, about 180 um further south.
+Unbuffered, the wires read 278 to 294 ps of transition at SS on T4's
+global routes, and 226 to 253 ps when held to narrow M7, against the 100 ps
+limit.  From T8 to T20 the central channel held two islands of 14 rows with
+a repeater for each net in each island (300 repeaters) and 1,432 fixed
+fillers.  The requirements ask for plain channels of at most 12 um, which
+hold wires only, so the islands had to go.
 
 2 Fix
 =====
 
-The floorplan keeps two islands of 14 rows in the channel, at a third and
-two thirds of its length, and gives each net a repeater in each (BUFx4f, a
-BUFx6f on ``pclk``), so no stretch exceeds about 60 um.  The repeaters are
-fixed and marked dont_touch with their nets.  The specification keeps the
-channels plain; these islands are the one exception, and the contract
-should say so.
+The top owns M7, which runs north to south over the partitions, and the
+partitions stop at M6.  M7 at 0.16 um has a fifth of the narrow wire's
+resistance (about 0.45 kOhm over 180 um in place of 2.2 kOhm at 12.5
+ohm/um), so a strong driver at one end carries the wire without a repeater.
+The floorplan now places the 150 pins over the two middle partitions,
+either side of the central channel at a pitch of 0.864 um, and gives each of
+the 142 read or driven nets a fixed buffer in a strip of four rows along the
+north core edge and a fixed buffer in the band's top rows below the same
+pin.  The wire between them has a non-default rule of 0.16 um on M7 and is
+held to M7; the buffers and the wire are dont_touch.  A BUFx12f drives the
+wide wire (the L flavour on ``pclk``) and a BUFx6f takes it.  The eight
+unread inputs keep their pins and get no buffer.
 
-Keeping other cells out of the islands took three tries:
+Three trials led to the layout, each judged at global route.  T21 and T22
+stopped there.
 
-- T5, a soft placement blockage: the timing-driven placement and the repair
-  put their own buffers into it, and these drove 20 fF back to the mouth
-  (``rebuffer32161`` at (369, 308) into ``u_apb.req_wdata[9]``, 211 ps).
-- T6, an exclusive region with the repeaters as its group: global
-  placement stopped on an internal error (``LPN-0009``, a panic in the
-  placer).
-- T7, a hard blockage: legal, but the fixed repeaters under it counted as
-  cells outside the rows (``DPL-0004 Placed in rows check failed (356)``).
+- T21 (strip of 24 rows' height, so that a periodic M6 strap pair fell
+  between strip and partitions; rule with width and spacing): the global
+  router took every wire off M7, down the channel on M3 or round the next
+  channel, with routes up to 750 um.  A rule's spacing made M7 cost more
+  than the lower layers.
+- T22 (rule with width alone, nets held to M7): all 142 wires ran
+  straight on M7 (178 um each, 1,235 um on other layers in total), but the
+  6.48 um taken from the band narrowed the neck between the leaf SRAMs and
+  the partitions to 19.4 um, and 78 gcell edges overflowed there, at the
+  east edge of leaf bank 3.
+- T23: the strip is four rows with two rows' gap to the
+  partitions, 1.62 um in all, and one more M6 strap pair over the strip
+  joins its rails to the M7 straps.  The neck is 24.3 um high.
 
-T8 fills every free site of the islands with fixed fillers instead, so
-neither placement nor repair finds room there and every cell stays on a
-row.
+The detailed router left one violation on T23 after 28 rounds, a jog of a
+wide wire against itself below partition 2 (``port_wire_129_long``, metal
+spacing on M7).  The detailed route stage now takes up the nets that a
+violation names and routes them again, up to three times; one round cleared
+it in 8 s.  The partition's route has no violation, so its layout did not
+change.
 
 3 Result
 ========
 
-The following table compares the placed top before and after (ideal
-clocks, placement estimates).
+The following table compares the runs at global route and at the end.  T24
+is T23 with the top's hold repair limited to the ends that miss
+(``runs/top_cells.rst``) and the RTL of commit 081e517.
 
-==================================  ========  ========  ========
-Figure at placement                 T4        T5        T8
-==================================  ========  ========  ========
-setup WNS at SS (ps)                +53.7     +45.2     +61.7
-hold WNS at FF (ps)                 +1.0      +0.9      +1.0
-slew violations                     many      27        0
-worst channel net slew (ps)         275       211       under 100
-==================================  ========  ========  ========
+==================================  ========  ========  ========  ========  ========
+Figure                              T20       T21       T22       T23       T24
+==================================  ========  ========  ========  ========  ========
+setup WNS at global route (ps)      +9.7      -230.1    -52.4     +29.5     +1.4
+setup TNS at global route (ps)      0         -12,473   -368.5    0         0
+overflowing gcell edges             6         60        78        14        2
+setup WNS, routed (ps)              +28.3     --        --        +36.8     +27.6
+hold WNS at FF, routed (ps)         +12.0     --        --        +12.1     +6.3
+router violations                   0         --        --        0         0
+cells in the channels               1,788     --        --        0         0
+standard cells                      69,080    --        --        68,948    66,810
+==================================  ========  ========  ========  ========  ========
 
-The routed top (T14) has no slew, capacitance or fanout violation on
-extracted parasitics.  The islands hold 300 repeaters and 1,432 fillers.
+On the extracted parasitics the worst transition at a port buffer's input
+is 59.4 ps at SS on T23 and 59.1 ps on T24 (``port_buffer_140_north/A``, the
+driven end of ``upd_ready``'s wire, 32.6 fF), within the 75 ps that B0 asks, so B0 needs
+no repeater over a partition.  The check of the placed top finds no row and
+no instance in the channels or the end margins, on T23 and T24.
