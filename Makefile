@@ -455,7 +455,7 @@ OWN         := $(BUILD)/own
 OWN_MODES   := func shift
 OWN_CORNERS := ss ff
 OWN_SEED    := 1
-OWN_CHECKS  := scan-partition scan-top reset flat slew-partition slew-top \
+OWN_CHECKS  := scan-partition scan-top reset flat flat-b0 slew-partition slew-top \
                shares-partition shares-top channels-top
 
 # Clock slew is read at every corner of sign-off, TT included, and the
@@ -779,15 +779,16 @@ unit:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from synthesis to GDS and views, then the sign-off command on
-# each level, then the project's own checks. The partition's run comes
-# first, since the top's check of levels reads it. The top's run, the
-# longest, then goes on 8 cores beside the partition's B0 run and the own
-# checks on 4. Every part runs even when one before it fails, and the
-# target fails if any did.
+# Both levels of A0 and B0 from synthesis to GDS and views, then the
+# sign-off command on each level, then the project's own checks. The
+# partition's runs come first, since a top's check of levels reads them.
+# The A0 top's run, the longest, goes on 8 cores beside the partition's B0
+# run and the own checks on 4; the B0 top's run follows it, since two top
+# runs together would not fit in memory. Every part runs even when one
+# before it fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 
-signoff: all eco-partition
+signoff: all eco-partition eco-top
 	+@mkdir -p $(SIGNOFF_OUT); \
 	failed=0; \
 	signoff run signoff/lpm_partition.toml -j 8 --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
@@ -797,6 +798,7 @@ signoff: all eco-partition
 	$(MAKE) --no-print-directory LAYOUT_THREADS=4 own-checks || failed=1; \
 	wait $$top || failed=1; \
 	cat $(SIGNOFF_OUT)/lpm_top.txt; \
+	signoff run signoff/lpm_top_b0.toml -j 8 --out $(SIGNOFF_OUT)/lpm_top_b0 || failed=1; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
@@ -880,3 +882,10 @@ $(PARTITION_B0)/cases/eco_share_heavy.failed: $(PARTITION_B0)/11_eco.odb tests/c
 test-eco-share: $(PARTITION_B0)/cases/eco_share_heavy.failed
 
 .PHONY: test-eco-share
+
+# ----------------------------------------------------------------------------
+# Revision B0 of the top, and the hand-off views
+# ----------------------------------------------------------------------------
+
+include make/top_b0.mk
+include make/handoff.mk

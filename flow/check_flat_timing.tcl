@@ -6,7 +6,10 @@
 # the levels, top first: each holds views.txt, which names the level's
 # netlist and its SPEF of every corner. The partitions come in as netlists,
 # never by their timing views, so the flow's setup of the partition is
-# sourced: it loads the cells and SRAMs alone.
+# sourced: it loads the cells and SRAMs alone. FLAT_SDC may name several
+# files, read in order, such as a mode's constraints and a revision's
+# margins over them. With FLAT_MAX_SLEW (ps) set, every pin's slew is held
+# to it as well.
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set sdc    $::env(FLAT_SDC)
@@ -84,7 +87,9 @@ foreach views $levels {
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -129,7 +134,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack \
 puts [format "%-12s %s, blocks as netlists: %s" design $top_name [expr {[llength $blocks] ? $blocks : "none"}]]
 puts [format "%-12s %s" parasitics [join $sources ", "]]
 puts [format "%-12s %s" clocks [expr {$propagated ? "propagated" : "ideal, no clock tree yet"}]]
-puts [format "%-12s %s" constraints $sdc]
+puts [format "%-12s %s" constraints [join $sdc ", "]]
 puts [format "%-12s %d loaded nets without parasitics%s" annotation [llength $bare] \
   [expr {[llength $bare] ? ", such as [lindex $bare 0]" : ""}]]
 
@@ -160,6 +165,73 @@ foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_t
     set failed 1
   }
 }
+
+# ----------------------------------------------------------------------------
+# Figures per instance
+# ----------------------------------------------------------------------------
+
+# Each instance of a lower level gets the worst slack of the ends inside it
+# and the worst slew on its cells' pins, and the top's own cells the rest.
+proc end_slack {cells path_delay} {
+  set paths [find_timing_paths -path_delay $path_delay -to $cells -sort_by_slack]
+  if {![llength $paths]} {
+    return -
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+set max_slew ""
+if {[info exists ::env(FLAT_MAX_SLEW)] && $::env(FLAT_MAX_SLEW) ne ""} {
+  set max_slew $::env(FLAT_MAX_SLEW)
+}
+
+set own_cells {}
+foreach cell [get_cells *] {
+  if {[get_full_name $cell] ni $blocks} {
+    lappend own_cells $cell
+  }
+}
+set parts [list $top_name $own_cells]
+foreach block $blocks {
+  lappend parts $block [get_cells $block/*]
+}
+
+set instance_lines {}
+foreach {part cells} $parts {
+  set worst_slew 0.0
+  set worst_pin  -
+  set over       0
+  foreach pin [get_pins -quiet -of_objects $cells] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+      continue
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin  [get_full_name $pin]
+    }
+    if {$max_slew ne "" && $slew > $max_slew} {
+      incr over
+    }
+  }
+  set line [format "flat %-6s %-3s %-8s setup %8s ps  hold %8s ps  slew %6.1f ps at %s" \
+    $mode $corner $part [end_slack $cells max] [end_slack $cells min] $worst_slew $worst_pin]
+  if {$max_slew ne ""} {
+    append line ", $over pins over $max_slew ps"
+  }
+  puts $line
+  lappend instance_lines $line
+  if {$over} {
+    puts [format "FAIL %s %s slew: %d pins of %s over %s ps, worst %.1f ps at %s" \
+      $mode $corner $over $part $max_slew $worst_slew $worst_pin]
+    set failed 1
+  }
+}
+
+set file [open $report a]
+puts $file "\nFigures per instance\n"
+puts $file [join $instance_lines \n]
+close $file
 
 if {$failed} {
   puts "check_flat_timing: FAIL, $mode at $corner"

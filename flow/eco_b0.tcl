@@ -8,6 +8,14 @@ set start_db   $::env(ECO_START)
 set start_spef $::env(ECO_SPEF)
 set b0_sdc     $::env(ECO_SDC)
 
+# A later pass starts from the last one's routed database and extracted
+# parasitics, saves a stage of its own, and counts its share against the
+# A0 cells that the first pass listed.
+set eco_stage 11_eco
+if {[info exists ::env(ECO_STAGE)]} {
+  set eco_stage $::env(ECO_STAGE)
+}
+
 # ----------------------------------------------------------------------------
 # Routed A0 layout
 # ----------------------------------------------------------------------------
@@ -53,6 +61,17 @@ foreach inst [$block getInsts] {
   }
   dict set start_cells [$inst getName] \
     [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+if {[info exists ::env(ECO_BASE)]} {
+  set base_file [open $::env(ECO_BASE)]
+  set base_cells [read $base_file]
+  close $base_file
+} else {
+  set base_cells $start_cells
+  set base_file [open $flow_dir/reports/eco_base.txt w]
+  puts $base_file $base_cells
+  close $base_file
 }
 
 # ----------------------------------------------------------------------------
@@ -120,22 +139,28 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # A cell counts as touched when it is new, or has another master or
-# another place than in A0. Removed cells count too.
+# another place than in A0. Removed cells count too. The cells that this
+# pass changed have their nets routed again.
 set added   {}
 set resized {}
 set moved   {}
 set touched {}
+set changed_here {}
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} {
     continue
   }
   set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
+  if {![dict exists $start_cells $name] ||
+      [lrange [dict get $start_cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed_here $inst
+  }
+  if {![dict exists $base_cells $name]} {
     lappend added $name
     lappend touched $inst
     continue
   }
-  lassign [dict get $start_cells $name] master location
+  lassign [dict get $base_cells $name] master location
   set changed 0
   if {$master ne [[$inst getMaster] getName]} {
     lappend resized $name
@@ -150,7 +175,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed {}
-dict for {name entry} $start_cells {
+dict for {name entry} $base_cells {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
   }
@@ -163,7 +188,7 @@ dict for {name entry} $start_cells {
 # The wires of every net on a touched cell are taken away, so that the
 # router draws them anew from the updated guides.
 set rerouted [dict create]
-foreach inst $touched {
+foreach inst $changed_here {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -217,7 +242,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-save_stage 11_eco
+save_stage $eco_stage
 
 # ----------------------------------------------------------------------------
 # ECO share
@@ -226,7 +251,7 @@ save_stage 11_eco
 # The share counts each touched cell once, against the A0 standard cells
 # without taps and fillers.
 set start_count 0
-dict for {name entry} $start_cells {
+dict for {name entry} $base_cells {
   set master [[ord::get_db] findMaster [lindex $entry 0]]
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr start_count
