@@ -17,21 +17,21 @@ ports and registers are specified in the Hornblende-LPM interface, and its
 floorplan and clocking in the Hornblende-LPM specification, section 6.
 
 The main physical figures are listed in the following table.  Figures marked
-T20 come from the current routed top.
+T24 come from the current routed top.
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-die                        730.46 x 365.31 um (T20)
+die                        730.46 x 365.31 um (T24)
 core                       726.14 x 360.99 um, 2.16 um margin on every side
 routing layers             M1 to M7, with no wire or pin above M7
-signal pins                276, on the south and north edges (T20: M5, M7)
+signal pins                276, on the south and north edges (M5 and M7)
 supply pins                ``VDD`` and ``VSS``, upright M7 straps
 partitions                 four ``lpm_partition`` blocks of 168.48 x 168.48 um
                            in a row along the north edge, 12 um apart
 SRAMs                      four ``fakeram7_2048x39`` and three
                            ``fakeram_256x64`` in the top, 15 in each partition
-standard cells             69,080 in the top (T20), 22,079 in each partition
+standard cells             66,810 in the top (T24), 22,079 in each partition
 supply                     one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 =========================  ==================================================
 
@@ -118,9 +118,9 @@ Clock      Edge        Period func   Period shift  Uncertainty   Sinks
 
 The top's tree of ``clk`` drives the partitions' ``clk`` pins and the top's
 registers, and is balanced against each partition's own insertion delay.
-The mean insertion delay from the ``clk`` pin to the registers is 450.1 ps
-at SS and 265.1 ps at FF (T20, flow timing), and the worst clock pin slew is
-49.9 ps against the 75 ps limit.  These figures rest on the partition's
+The mean insertion delay from the ``clk`` pin to the registers is 458.6 ps
+at SS and 272.4 ps at FF (T24, flow timing), and the worst clock pin slew is
+66.6 ps at SS against the 75 ps limit.  These figures rest on the partition's
 timing views and on the SRAMs' typical-only models, so they are estimates.
 The chip's clock tree takes this delay as the block's insertion delay when
 it balances its own ``clk`` sinks.
@@ -197,7 +197,7 @@ pairs 0.128 um apart.  The strap pitch is 10.026 um, 18 steps of the
 partitions' pitch of 180.48 um, so a pair stands either side of each
 partition's centre line and one in the middle of each channel, and every
 partition sees the same straps (Hornblende-LPM specification, section 6.3).
-T20 has 73 straps of each net.  The chip's grid connects to them from M8
+T24 has 73 straps of each net.  The chip's grid connects to them from M8
 or above.
 
 The M7 straps drop onto each partition's M6 supply pins.  The static IR-drop
@@ -263,7 +263,7 @@ shift      1            1              both 10 ns (100 MHz), asynchronous
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so
 the reset ports reach the flops directly.  ``scan_en`` selects each scan
 flop's scan input.  The chains are listed in the following table, with the
-lengths of the current layouts (P11 and T20).  Each chain stays in one clock
+lengths of the current layouts (P11 and T24).  Each chain stays in one clock
 domain, and no chain ends on a synchronizer's first flop.
 
 ===========  =====  =======================================  ============

@@ -743,7 +743,10 @@ setup still met.  At most 3% of a level's instances may be added, resized or
 moved.  The partition is fixed once, against the worst of the four placements'
 port conditions taken from flat timing, and the result is checked flat in all
 four.  The A0 RTL and scripts stay unchanged, and the ECO has a separate
-sign-off configuration with the same limits.
+sign-off configuration with the same limits.  A buffer that the repair adds
+on a long net can read over 75 ps once routed and extracted, so the top's
+ECO runs in passes, each from the last one's routed database and extracted
+parasitics, until no pin is over the limit (at most four).
 
 8 Sizes
 =======

@@ -61,6 +61,7 @@ T21    top        global route                 -230.1   -12,473   +10.4     60  
 T22    top        global route                 -52.4    -368.5    +12.6     78        --     --          `top_channel.rst`_
 T23    top        GDS                          +36.8    0         +12.1     14        0      9,226       `top_channel.rst`_
 T24    top        GDS, sign-off                +27.6    0         +6.3      2         0      9,166       `top_cells.rst`_
+T24B0  top        B0 ECO, GDS, sign-off        +27.7    0         +5.1      --        0      9,172       `top_b0.rst`_
 =====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -76,8 +77,10 @@ in the fill stage, and T20 lays the top's M7 straps on the partitions'
 pitch.  T21 to T23 run the update and APB wires on wide M7 over the
 middle partitions in place of the channel islands, and T24 takes the RTL of
 commit 081e517 and limits the top's hold repair to the ends that miss.
-P11B0 is revision B0 of the partition, an ECO on P11; its hold is at FF
-with the 10 ps uncertainty of B0, and its timing is the sign-off command's.
+P11B0 and T24B0 are revision B0 of each level, ECOs on P11 and T24; their
+hold is at FF with the 10 ps uncertainty of B0.  P11B0's timing is the
+sign-off command's, T24B0's the layout tool's.  The sign-off runs of P11,
+T24 and their B0 are recorded in ``signoff_t24.rst``.
 P11 and T24 are the current layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 
@@ -106,6 +109,7 @@ scratch (top)                   +83.4     +44.0
 .. _top_signoff.rst: top_signoff.rst
 .. _partition_b0.rst: partition_b0.rst
 .. _top_cells.rst: top_cells.rst
+.. _top_b0.rst: top_b0.rst
 
 The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup

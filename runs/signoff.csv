@@ -41,8 +41,8 @@ lpm_top,bench_inserts_per_mcycle,437.4
 lpm_top,bench_inserts_per_second,463844
 lpm_top,bench_lookups_per_kcycle,984.386
 lpm_top,bench_rebuild_cycles,52083
-lpm_top,cell_area_um2,9271.9
-lpm_top,core_area_um2,223113
+lpm_top,cell_area_um2,9166.24
+lpm_top,core_area_um2,262129
 lpm_top,die_area_um2,266844
 lpm_top,excepted_endpoints,12638
 lpm_top,exceptions,20
@@ -51,6 +51,6 @@ lpm_top,max_delays_ns,10.943
 lpm_top,period_ns,0.943
 lpm_top,power_mw,431.138
 lpm_top,setup_slack_ns,0.02861
-lpm_top,synth_cells,35548
+lpm_top,synth_cells,34847
 lpm_top,timed_endpoints,34442
 lpm_top,wire_length_um,954303
