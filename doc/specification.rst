@@ -841,7 +841,8 @@ checks are listed in the following table.
        in all four placements, clock-tree slew at each clock pin at each
        corner and mode, SLVT and hold-buffer shares, the ECO's share of
        instances, and in CI the floorplan and scan targets (utilization,
-       keep-outs, pin sides, macro orientation, chains, routing layers)
+       keep-outs, pin sides, macro orientation, chains, routing layers) and
+       the top's channels and end margins free of rows and cells
    * - sign-off command
      - the testbench on RTL and netlists with coverage and mutants,
        equivalence, clock-domain crossings, setup and hold in both modes at
