@@ -2,9 +2,9 @@
 .. top_channel.rst : update and APB wires over the middle partitions
 .. ============================================================================
 
-===========================================
+============================================
 Top update and APB wires over the partitions
-===========================================
+============================================
 
 1 Cause
 =======
