@@ -70,7 +70,7 @@ and for the clock pins 61.6/51.6/48.0 ps (partition) and 66.6/43.4/37.1 ps
 (top) at SS/TT/FF.
 
 3 The top's run after the renewed record
-=======================================
+========================================
 
 A whole run of ``signoff/lpm_top.toml`` on the same T24 layout, at commit
 e8fac3a with the renewed ``runs/signoff.csv``, was started on 12 cores and
