@@ -786,19 +786,26 @@ unit:
 # run and the own checks on 4; the B0 top's run follows it, since two top
 # runs together would not fit in memory. Every part runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_OUT := build/signoff
+#
+# A configuration whose figures runs/signoff.csv does not yet hold is named
+# in SIGNOFF_RECORD (make signoff SIGNOFF_RECORD=lpm_top_b0): its run then
+# writes its figures instead of comparing them, and the file is committed
+# after the run. By default every run compares.
+SIGNOFF_OUT    := build/signoff
+SIGNOFF_RECORD :=
+signoff_flags = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 
 signoff: all eco-partition eco-top
 	+@mkdir -p $(SIGNOFF_OUT); \
 	failed=0; \
-	signoff run signoff/lpm_partition.toml -j 8 --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
-	signoff run signoff/lpm_top.toml -j 8 --out $(SIGNOFF_OUT)/lpm_top \
+	signoff run signoff/lpm_partition.toml $(call signoff_flags,lpm_partition) -j 8 --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
+	signoff run signoff/lpm_top.toml $(call signoff_flags,lpm_top) -j 8 --out $(SIGNOFF_OUT)/lpm_top \
 	  > $(SIGNOFF_OUT)/lpm_top.txt 2>&1 & top=$$!; \
-	signoff run signoff/lpm_partition_b0.toml -j 4 --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
+	signoff run signoff/lpm_partition_b0.toml $(call signoff_flags,lpm_partition_b0) -j 4 --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
 	$(MAKE) --no-print-directory LAYOUT_THREADS=4 own-checks || failed=1; \
 	wait $$top || failed=1; \
 	cat $(SIGNOFF_OUT)/lpm_top.txt; \
-	signoff run signoff/lpm_top_b0.toml -j 8 --out $(SIGNOFF_OUT)/lpm_top_b0 || failed=1; \
+	signoff run signoff/lpm_top_b0.toml $(call signoff_flags,lpm_top_b0) -j 8 --out $(SIGNOFF_OUT)/lpm_top_b0 || failed=1; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
