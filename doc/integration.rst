@@ -211,7 +211,7 @@ drop comes on top of them.
 Level                       Static drop                       Power
 ==========================  ================================  ================
 ``lpm_partition`` (P11)     0.86%, worst rail                 92.91 mW
-``lpm_top`` (T20)           0.69% on VDD, 0.73% on VSS        431.14 mW
+``lpm_top`` (T24)           0.69% on VDD, 0.73% on VSS        431.31 mW
 ==========================  ================================  ================
 
 6 Partition abstract
@@ -346,16 +346,17 @@ in every GDS, and the chip's GDS merge must fill them.
 
 The following items were not checked, or stand open.
 
-* The top is not signed off in either revision.  The whole sign-off run of
-  the A0 top (T20) passed every check but ended SIGNOFF FAIL on a stale
-  row of the pending list, and no whole run has been made since.  The top's B0 has no
-  sign-off run.  The partition's whole runs pass in A0 and B0.
+* A0 is signed off at both levels, and B0 at the partition, by one
+  ``make signoff`` on a clean checkout of commit f98eb1e.  The top's B0 is
+  not signed off: its whole run failed on one pin's transition, 75.8 ps at
+  SS against 75 ps at the far end of ``upd_ready``'s M7 wire over a middle
+  partition.  Its hand-off views are those of that layout.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
-  since no B0 limits are set.
-* The B0 partition was timed flat in all four placements once, under the
-  routed A0 top of T18, with hold +6.1 ps at FF.  The own checks hold a flat
-  check of the B0 top with the B0 partition in its four instances, and no
-  result of it is recorded.
+  since no B0 limits are set.  The command reads slew and hold from the B0
+  constraints, and the own flat check of B0 holds every pin to 75 ps.
+* The B0 partition is timed flat under the B0 top in all four placements by
+  an own check of that run: hold +6.1 ps at FF in each partition and
+  +5.2 ps at the top's cells, no pin over 75 ps on the flow's parasitics.
 * The SRAM models have a typical view only.  Every timing figure that
   passes through an SRAM, the partition's Liberty views, the
   clock insertion delays of section 3 and the power and drop figures of

@@ -80,7 +80,9 @@ commit 081e517 and limits the top's hold repair to the ends that miss.
 P11B0 and T24B0 are revision B0 of each level, ECOs on P11 and T24; their
 hold is at FF with the 10 ps uncertainty of B0.  P11B0's timing is the
 sign-off command's, T24B0's the layout tool's.  The sign-off runs of P11,
-T24 and their B0 are recorded in ``signoff_t24.rst``.
+T24 and their B0 are recorded in ``signoff_t24.rst`` (commit bc6c453) and
+``signoff_f98eb1e.rst`` (commit f98eb1e), which rebuilt the
+same four layouts.
 P11 and T24 are the current layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 

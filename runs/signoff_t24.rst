@@ -86,3 +86,11 @@ The top's B0 (T24B0, ``runs/top_b0.rst``) has no whole sign-off run.  A
 ECO share of 0.00217, and the own flat check of B0 passes in all four
 placements.  A whole run was started after the clean run and stopped after
 six minutes in favour of the A0 top's run above.
+
+5 Later runs
+============
+
+Both tops' whole runs were made in ``make signoff`` on a clean checkout of
+commit f98eb1e, on the same four layouts rebuilt from that commit
+(``runs/signoff_f98eb1e.rst``): the A0 top passed, the B0 top failed on one
+pin's transition.
