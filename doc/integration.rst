@@ -350,7 +350,9 @@ The following items were not checked, or stand open.
   ``make signoff`` on a clean checkout of commit f98eb1e.  The top's B0 is
   not signed off: its whole run failed on one pin's transition, 75.8 ps at
   SS against 75 ps at the far end of ``upd_ready``'s M7 wire over a middle
-  partition.  Its hand-off views are those of that layout.
+  partition, where the sign-off command's extraction takes the 0.16 um wire
+  at minimum width.  On the flow's extraction every pin of B0 is under
+  75 ps.  Its hand-off views are those of that layout.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.

@@ -72,19 +72,21 @@ So the A0 wire already misses the 75 ps that it must meet in A0, by
 
 The two extractions disagree on this wire.  Both run the platform's RC
 rules on the routed database, in which the net carries the non-default rule
-``wide_m7`` (0.16 um on M7) and its M7 segment is 172.3 um long.  The
-flow's SPEF gives the net 622 ohm and 31.4 fF; the sign-off command's SS
-SPEF gives it 2,355 ohm and 17.0 fF, about what a minimum-width M7 wire of
-that length has (12.5 ohm/um).  So the sign-off command's extraction
-appears to take this wire at the default width.  Whether the cause lies in
-its extraction or in how the layout reaches it was not isolated, so no
-``tool:`` row is listed in ``signoff/pending``; that is the next step.  If
-the command is shown to drop the rule's width, the miss becomes a
-``tool:`` row with the own flat check of B0 standing in; otherwise a
-stronger south driver on the wide wires (a resize, which B0's [frozen]
-table allows, and the same size in the A0 floorplan) meets 75 ps on the
-command's reading too.  Each needs layout runs and whole sign-off runs of
-about two hours, which were not started.
+``wide_m7`` (0.16 um on M7) and its M7 segment is 172.3 um long.  In the
+flow's SPEF the net has 622 ohm and 31.4 fF, about 480 ohm of it on the
+M7 segment; in the sign-off command's SS SPEF it has 2,355 ohm and 17.0 fF,
+2,157 ohm of it on that one M7 segment, 12.5 ohm/um, the rate of a
+minimum-width M7 wire.  The command's extraction thus takes the wire at the
+default width, a fifth of its drawn width.  This is a fault of the command
+for this design, not of the layout, so the two slew items stand in
+``signoff/pending`` as ``tool:`` rows, added after this run, and the own flat
+check of B0 stands in: it holds every pin to 75 ps on the flow's parasitics
+and passes, 73.7 ps worst.  Under those rows the command's verdict on this
+layout would be SIGNOFF OPEN, which is not a sign-off; no run with the rows
+was made.  A stronger south driver on the wide wires (a resize, which B0's
+[frozen] table allows, and the same size in the A0 floorplan) would meet
+75 ps on the command's reading as well, but was not tried; it needs layout
+runs and whole sign-off runs of about two hours each.
 
 3 Figures
 =========
