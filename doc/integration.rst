@@ -299,6 +299,9 @@ constraints                        ``_func`` and ``_shift``    the same, each fo
 partition build                    ``make all``                ``make eco-partition``
 top build                          ``make all``                ``make eco-top``
 partition cells touched            --                          21 of 22,079 (0.10%)
+top cells touched                  --                          300 of 66,810 (0.45%)
+drivers of the wide M7 wires       BUFx12f, RVT                BUFx12f, SLVT (pclk's wire:
+                                                               as A0)
 partition LEF                      --                          equal to A0's, byte for
                                                                byte
 =================================  ==========================  ==========================
@@ -309,7 +312,11 @@ mode's constraints.  The partition's ECO repaired slew to 5% inside the
 limit and hold to 5 ps beyond the uncertainty, with the clock nets and their
 drivers held, and its sign-off found no change of logic, ports, clock tree,
 pins, pin order or outline against A0 (run record Partition revision B0, on
-P11).
+P11).  The top's ECO does the same on the routed A0 top, and first gives each
+driver of a signal wire over the middle partitions the SLVT cell of its size,
+with the same footprint and pins, so that the wires' far ends stay under
+75 ps also where an extraction takes the 0.16 um M7 wires at minimum width
+(run record Top revision B0, section 1.1).
 
 9 Hand-off views
 ================
@@ -346,13 +353,13 @@ in every GDS, and the chip's GDS merge must fill them.
 
 The following items were not checked, or stand open.
 
-* A0 is signed off at both levels, and B0 at the partition, by one
-  ``make signoff`` on a clean checkout of commit f98eb1e.  The top's B0 is
-  not signed off: its whole run failed on one pin's transition, 75.8 ps at
-  SS against 75 ps at the far end of ``upd_ready``'s M7 wire over a middle
-  partition, where the sign-off command's extraction takes the 0.16 um wire
-  at minimum width.  On the flow's extraction every pin of B0 is under
-  75 ps.  Its hand-off views are those of that layout.
+* A0 and B0 are signed off at both levels by one ``make signoff`` on a
+  clean checkout of commit d743251, release 1.0.  In A0 the far end of
+  ``upd_ready``'s wide M7 wire reads 75.8 ps at SS where an extraction
+  takes the 0.16 um wire at minimum width, as the sign-off command's does;
+  this meets A0's limit of 100 ps, and the 75 ps that the Hornblende-LPM
+  specification (section 6.2) gives these wires in A0 holds only on the
+  flow's extraction (59.1 ps).  B0 meets 75 ps on both readings.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.

@@ -669,8 +669,14 @@ four rows there.  Each of these nets that is read or driven runs on M7 at
 the strip below its pin and a fixed buffer in the band's top rows, which
 serves the update flops and the APB bridge.  The wide wire has a fifth of the
 narrow wire's resistance, so no repeater is needed between the ends, and the
-transition at either end stays under 75 ps at SS in A0.  B0 can add no cell
-over a partition, so this also holds for B0.
+transition at either end stays under 75 ps at SS in A0 on the flow's
+extraction (59.1 ps worst).  An extraction that takes these wires at the
+layer's minimum width, as the sign-off command's does, reads up to 75.8 ps
+in A0, which meets A0's 100 ps limit.  B0 can add no cell over a partition,
+so its ECO gives each driver of such a signal wire the SLVT cell of its
+size, with the same footprint and pins, which brings the far ends to 71 ps
+or less on that reading too; pclk's wire belongs to the frozen clock tree
+and keeps its driver.
 
 6.3 Power
 ---------
@@ -746,7 +752,9 @@ four.  The A0 RTL and scripts stay unchanged, and the ECO has a separate
 sign-off configuration with the same limits.  A buffer that the repair adds
 on a long net can read over 75 ps once routed and extracted, so the top's
 ECO runs in passes, each from the last one's routed database and extracted
-parasitics, until no pin is over the limit (at most four).
+parasitics, until no pin is over the limit (at most four).  Ahead of its
+repair, the top's ECO swaps the drivers of the wide M7 wires to SLVT
+(section 6.2).
 
 8 Sizes
 =======
@@ -860,3 +868,13 @@ changes only the top's setup unit, which holds configuration writes until the
 memory clear has ended (section 5.4), since ``+test=clear_config`` showed a
 write made during the clear lost in its partition.  From then on a change to
 the RTL needs a reason from a report, a review finding or a failing test.
+
+9.2 Release 1.0
+---------------
+
+Release 1.0 is commit d743251.  One ``make signoff`` on a clean checkout of
+that commit rebuilt both levels of revisions A0 and B0 from the frozen RTL
+to GDS, ECOs included, and ended SIGNOFF PASS for ``lpm_partition`` and
+``lpm_top`` in both revisions, with every own check of section 9 passing
+(run record Sign-off of both revisions, d743251).  The hand-off views of
+both revisions are built by ``make handoff`` from that commit.

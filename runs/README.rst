@@ -62,6 +62,7 @@ T22    top        global route                 -52.4    -368.5    +12.6     78  
 T23    top        GDS                          +36.8    0         +12.1     14        0      9,226       `top_channel.rst`_
 T24    top        GDS, sign-off                +27.6    0         +6.3      2         0      9,166       `top_cells.rst`_
 T24B0  top        B0 ECO, GDS, sign-off        +27.7    0         +5.1      --        0      9,172       `top_b0.rst`_
+T24B0b top        B0 ECO, GDS, sign-off        +27.6    0         +5.1      --        0      9,173       `top_b0.rst`_
 =====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -78,12 +79,15 @@ pitch.  T21 to T23 run the update and APB wires on wide M7 over the
 middle partitions in place of the channel islands, and T24 takes the RTL of
 commit 081e517 and limits the top's hold repair to the ends that miss.
 P11B0 and T24B0 are revision B0 of each level, ECOs on P11 and T24; their
-hold is at FF with the 10 ps uncertainty of B0.  P11B0's timing is the
-sign-off command's, T24B0's the layout tool's.  The sign-off runs of P11,
+hold is at FF with the 10 ps uncertainty of B0.  T24B0b is T24B0 with the
+drivers of the wide M7 wires given their SLVT cells (``top_b0.rst``,
+section 1.1).  P11B0's timing is the sign-off command's, T24B0's and
+T24B0b's the layout tool's.  The sign-off runs of P11,
 T24 and their B0 are recorded in ``signoff_t24.rst`` (commit bc6c453) and
 ``signoff_f98eb1e.rst`` (commit f98eb1e), which rebuilt the
-same four layouts.
-P11 and T24 are the current layouts.  A dash marks a figure that
+same four layouts, and ``signoff_d743251.rst`` (commit d743251, release
+1.0), which rebuilt P11, T24, P11B0 and T24B0b.
+P11, T24, P11B0 and T24B0b are the current layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 
 The SRAM stages of P11 and T24 had the worst setup slacks below at SS.  The

@@ -59,17 +59,17 @@ lpm_top_b0,bench_inserts_per_mcycle,437.4
 lpm_top_b0,bench_inserts_per_second,463844
 lpm_top_b0,bench_lookups_per_kcycle,984.386
 lpm_top_b0,bench_rebuild_cycles,52083
-lpm_top_b0,cell_area_um2,9172.04
+lpm_top_b0,cell_area_um2,9172.82
 lpm_top_b0,core_area_um2,262129
 lpm_top_b0,die_area_um2,266844
-lpm_top_b0,eco_share,0.00217033
+lpm_top_b0,eco_share,0.00449035
 lpm_top_b0,excepted_endpoints,12638
 lpm_top_b0,exceptions,20
 lpm_top_b0,hold_slack_ns,0.002817
 lpm_top_b0,max_delays_ns,10.943
 lpm_top_b0,period_ns,0.943
-lpm_top_b0,power_mw,431.312
-lpm_top_b0,setup_slack_ns,0.017379
+lpm_top_b0,power_mw,431.337
+lpm_top_b0,setup_slack_ns,0.014237
 lpm_top_b0,synth_cells,34847
 lpm_top_b0,timed_endpoints,34442
-lpm_top_b0,wire_length_um,945826
+lpm_top_b0,wire_length_um,945831
