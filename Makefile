@@ -446,7 +446,7 @@ clean:
 # ----------------------------------------------------------------------------
 
 # What the requirements ask beside the sign-off command: a shift through
-# every scan chain, no unknown control output after the resets, flat timing
+# every scan chain, no unknown output or enable through the resets, flat timing
 # across the levels, the slew on the clock trees, and each level's cell
 # shares, outline and channels. Each check reads the latest database of its
 # level as it stands and rebuilds nothing, so make signoff builds every
@@ -478,9 +478,10 @@ own_scan_files = { ls $(OWN_CELLS) tb/macros/*.v; \
                    printf '%s\n' $(2) scripts/scan_shift_tb.sv; } > $(1)/files.f
 
 # $(call own_reset_files,DIR,RTL) lists the top's RTL, the SRAM models, the
-# clock gate's model and the reset bench in DIR/files.f.
+# clock gate's model and the reset bench with its census in DIR/files.f.
+OWN_RESET_BENCH := scripts/reset_x_census.sv scripts/reset_x_tb.sv
 own_reset_files = { printf '%s\n' $(2); ls tb/macros/*.v; \
-                    printf '%s\n' $(wildcard tb/cells/*.v) scripts/reset_x_tb.sv; } > $(1)/files.f
+                    printf '%s\n' $(wildcard tb/cells/*.v) $(OWN_RESET_BENCH); } > $(1)/files.f
 
 # $(call own_report,LOG,LEVEL,STATUS) prints the findings of a log, and the
 # tail of one that ended without a finding, then passes the status on.
@@ -680,7 +681,7 @@ $(eval $(call own_case,chain_skip, \
   ^FAIL chain 1: the pattern arrives after [0-9]* shifts))
 
 $(eval $(call own_case,irq_no_reset, \
-  $(TOP_RTL) tests/cases/irq_no_reset.sed scripts/reset_x_tb.sv $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
+  $(TOP_RTL) tests/cases/irq_no_reset.sed $(OWN_RESET_BENCH) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
   sed -f tests/cases/irq_no_reset.sed rtl/lpm_regs.sv > $(CASES)/irq_no_reset/lpm_regs.sv && \
   ! cmp -s rtl/lpm_regs.sv $(CASES)/irq_no_reset/lpm_regs.sv && \
   $(call own_reset_files,$(CASES)/irq_no_reset,$(patsubst rtl/lpm_regs.sv,$(CASES)/irq_no_reset/lpm_regs.sv,$(TOP_RTL))) && \

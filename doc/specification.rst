@@ -844,8 +844,9 @@ checks are listed in the following table.
      - hash, code, insert, delete and rebuild rules, the reverse replay, the
        figures of section 4.9
    * - project scripts
-     - scan shift through every chain, a four-state simulation with no
-       unknown control output after reset, flat timing across the hierarchy
+     - scan shift through every chain, a four-state simulation of traffic
+       through each reset alone and both together with no unknown output,
+       SRAM enable or clock gate enable, flat timing across the hierarchy
        in all four placements, clock-tree slew at each clock pin at each
        corner and mode, SLVT and hold-buffer shares, the ECO's share of
        instances, and in CI the floorplan and scan targets (utilization,
