@@ -688,6 +688,17 @@ $(eval $(call own_case,irq_no_reset, \
   $(call sim_run,$(CASES)/irq_no_reset/files.f,reset_x_tb,$(OWN_SEED)), \
   ^FAIL apb_irq is unknown))
 
+# The setup unit's pending flag holds its value until an operation is
+# loaded, so without its reset the operation valid stays unknown and
+# reaches the enable of each partition's broadcast operation gate.
+$(eval $(call own_case,op_pending_no_reset, \
+  $(TOP_RTL) tests/cases/op_pending_no_reset.sed $(OWN_RESET_BENCH) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
+  sed -f tests/cases/op_pending_no_reset.sed rtl/lpm_setup_op.sv > $(CASES)/op_pending_no_reset/lpm_setup_op.sv && \
+  ! cmp -s rtl/lpm_setup_op.sv $(CASES)/op_pending_no_reset/lpm_setup_op.sv && \
+  $(call own_reset_files,$(CASES)/op_pending_no_reset,$(patsubst rtl/lpm_setup_op.sv,$(CASES)/op_pending_no_reset/lpm_setup_op.sv,$(TOP_RTL))) && \
+  $(call sim_run,$(CASES)/op_pending_no_reset/files.f,reset_x_tb,$(OWN_SEED)), \
+  ^FAIL dut.g_part\[0\].u_broadcast.u_operation_gate.enable is unknown))
+
 $(eval $(call own_case,flat_late_clock, \
   $(OWN_STITCHED) tests/cases/flat_late_clock.sdc scripts/level_views.tcl flow/check_flat_timing.tcl, \
   $(call own_case_views,flat_late_clock,$(PARTITION)/5_stitch.odb) && \
