@@ -352,8 +352,8 @@ CI_BUILD          := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS           := 3
 CI_THREADS        := 5
-CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top \
-                     placed-top
+CI_STEPS          := model unit reset flow bench checks test-checks equiv early-partition synth-top \
+                     early-top placed-top
 CI_SETTINGS       := SYNTH_THREADS=$(CI_THREADS) LAYOUT_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_HELD           := $(foreach stage,synth 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch,-o $(PARTITION)/$(stage).sha)
 
@@ -395,6 +395,9 @@ ci-model:
 
 ci-unit:
 	$(call ci_step,unit,$(MAKE) unit)
+
+ci-reset:
+	$(call ci_step,reset,$(MAKE) own-reset)
 
 ci-flow:
 	$(call ci_step,flow,$(MAKE) stitch-partition)
