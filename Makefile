@@ -352,8 +352,8 @@ CI_BUILD          := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_JOBS           := 3
 CI_THREADS        := 5
-CI_STEPS          := model unit flow bench checks test-checks equiv early-partition synth-top early-top \
-                     placed-top
+CI_STEPS          := model unit reset flow bench checks test-checks equiv early-partition synth-top \
+                     early-top placed-top
 CI_SETTINGS       := SYNTH_THREADS=$(CI_THREADS) LAYOUT_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_HELD           := $(foreach stage,synth 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch,-o $(PARTITION)/$(stage).sha)
 
@@ -395,6 +395,9 @@ ci-model:
 
 ci-unit:
 	$(call ci_step,unit,$(MAKE) unit)
+
+ci-reset:
+	$(call ci_step,reset,$(MAKE) own-reset)
 
 ci-flow:
 	$(call ci_step,flow,$(MAKE) stitch-partition)
@@ -446,7 +449,7 @@ clean:
 # ----------------------------------------------------------------------------
 
 # What the requirements ask beside the sign-off command: a shift through
-# every scan chain, no unknown control output after the resets, flat timing
+# every scan chain, no unknown output or enable through the resets, flat timing
 # across the levels, the slew on the clock trees, and each level's cell
 # shares, outline and channels. Each check reads the latest database of its
 # level as it stands and rebuilds nothing, so make signoff builds every
@@ -478,9 +481,10 @@ own_scan_files = { ls $(OWN_CELLS) tb/macros/*.v; \
                    printf '%s\n' $(2) scripts/scan_shift_tb.sv; } > $(1)/files.f
 
 # $(call own_reset_files,DIR,RTL) lists the top's RTL, the SRAM models, the
-# clock gate's model and the reset bench in DIR/files.f.
+# clock gate's model and the reset bench with its census in DIR/files.f.
+OWN_RESET_BENCH := scripts/reset_x_census.sv scripts/reset_x_tb.sv
 own_reset_files = { printf '%s\n' $(2); ls tb/macros/*.v; \
-                    printf '%s\n' $(wildcard tb/cells/*.v) scripts/reset_x_tb.sv; } > $(1)/files.f
+                    printf '%s\n' $(wildcard tb/cells/*.v) $(OWN_RESET_BENCH); } > $(1)/files.f
 
 # $(call own_report,LOG,LEVEL,STATUS) prints the findings of a log, and the
 # tail of one that ended without a finding, then passes the status on.
@@ -680,12 +684,23 @@ $(eval $(call own_case,chain_skip, \
   ^FAIL chain 1: the pattern arrives after [0-9]* shifts))
 
 $(eval $(call own_case,irq_no_reset, \
-  $(TOP_RTL) tests/cases/irq_no_reset.sed scripts/reset_x_tb.sv $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
+  $(TOP_RTL) tests/cases/irq_no_reset.sed $(OWN_RESET_BENCH) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
   sed -f tests/cases/irq_no_reset.sed rtl/lpm_regs.sv > $(CASES)/irq_no_reset/lpm_regs.sv && \
   ! cmp -s rtl/lpm_regs.sv $(CASES)/irq_no_reset/lpm_regs.sv && \
   $(call own_reset_files,$(CASES)/irq_no_reset,$(patsubst rtl/lpm_regs.sv,$(CASES)/irq_no_reset/lpm_regs.sv,$(TOP_RTL))) && \
   $(call sim_run,$(CASES)/irq_no_reset/files.f,reset_x_tb,$(OWN_SEED)), \
   ^FAIL apb_irq is unknown))
+
+# The setup unit's pending flag holds its value until an operation is
+# loaded, so without its reset the operation valid stays unknown and
+# reaches the enable of each partition's broadcast operation gate.
+$(eval $(call own_case,op_pending_no_reset, \
+  $(TOP_RTL) tests/cases/op_pending_no_reset.sed $(OWN_RESET_BENCH) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v), \
+  sed -f tests/cases/op_pending_no_reset.sed rtl/lpm_setup_op.sv > $(CASES)/op_pending_no_reset/lpm_setup_op.sv && \
+  ! cmp -s rtl/lpm_setup_op.sv $(CASES)/op_pending_no_reset/lpm_setup_op.sv && \
+  $(call own_reset_files,$(CASES)/op_pending_no_reset,$(patsubst rtl/lpm_setup_op.sv,$(CASES)/op_pending_no_reset/lpm_setup_op.sv,$(TOP_RTL))) && \
+  $(call sim_run,$(CASES)/op_pending_no_reset/files.f,reset_x_tb,$(OWN_SEED)), \
+  ^FAIL dut.g_part\[0\].u_broadcast.u_operation_gate.enable is unknown))
 
 $(eval $(call own_case,flat_late_clock, \
   $(OWN_STITCHED) tests/cases/flat_late_clock.sdc scripts/level_views.tcl flow/check_flat_timing.tcl, \
