@@ -92,11 +92,13 @@ module lpm_leaf_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_e10 <= 1'b0;
-      bank_e10 <= '0;
     end else begin
       read_e10 <= read && !clearing;
-      bank_e10 <= read_addr[12:11];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_e10 <= read_addr[12:11];
   end
 
   // ==========================================================================
@@ -117,14 +119,10 @@ module lpm_leaf_bank
   assign hamming     = word_code[37:32];
   assign unused_code = {word_code[38], word_code[31:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_e11     <= '0;
-      syndrome_e11 <= '0;
-    end else begin
-      word_e11     <= word[31:0];
-      syndrome_e11 <= {^word, hamming ^ word[37:32]};
-    end
+  // the result port reads these only under its hit flag
+  always_ff @(posedge clk) begin
+    word_e11     <= word[31:0];
+    syndrome_e11 <= {^word, hamming ^ word[37:32]};
   end
 
 endmodule

@@ -185,11 +185,10 @@ module lpm_regs
   // never answered with stale data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      ack         <= 1'b0;
-      cfg_req     <= 1'b0;
-      cfg_req_grp <= '0;
-      abandoned   <= 1'b0;
+      state     <= IDLE;
+      ack       <= 1'b0;
+      cfg_req   <= 1'b0;
+      abandoned <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -203,9 +202,8 @@ module lpm_regs
             abandoned <= 1'b1;
           end
           if (group_accept) begin
-            state       <= CONFIG;
-            cfg_req     <= 1'b1;
-            cfg_req_grp <= group_index;
+            state   <= CONFIG;
+            cfg_req <= 1'b1;
           end else if (req_sync && !abandoned) begin
             state <= ANSWER;
             ack   <= 1'b1;
@@ -234,6 +232,14 @@ module lpm_regs
           end
         end
       endcase
+    end
+  end
+
+  // The group number has no reset, since the setup unit reads it only while
+  // cfg_req is high.
+  always_ff @(posedge clk) begin
+    if (group_accept) begin
+      cfg_req_grp <= group_index;
     end
   end
 

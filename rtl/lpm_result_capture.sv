@@ -37,16 +37,12 @@ module lpm_result_capture
 );
 
   // only lookups of enabled groups count
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_e9  <= '0;
-      err_e9  <= '0;
-      leaf_e9 <= '0;
-    end else begin
-      hit_e9  <= gr_hit & enable & {PART_GRP{valid_e8}};
-      err_e9  <= gr_err & enable & {PART_GRP{valid_e8}};
-      leaf_e9 <= gr_leaf;
-    end
+  // Hits and errors have no reset, because the select reads them only once
+  // the memory clear is done.
+  always_ff @(posedge clk) begin
+    hit_e9  <= gr_hit & enable & {PART_GRP{valid_e8}};
+    err_e9  <= gr_err & enable & {PART_GRP{valid_e8}};
+    leaf_e9 <= gr_leaf;
   end
 
   // lookup ECC events, with the partition in front of the address
@@ -54,18 +50,17 @@ module lpm_result_capture
   // not yet initialized.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ecc_valid  <= 1'b0;
-      ecc_uncorr <= 1'b0;
-      ecc_class  <= '0;
-      ecc_addr   <= '0;
-      ecc_syn    <= '0;
+      ecc_valid <= 1'b0;
     end else begin
-      ecc_valid  <= gr_ecc_valid && valid_e8 && clear_done;
-      ecc_uncorr <= gr_ecc_uncorr;
-      ecc_class  <= {1'b0, gr_ecc_class};
-      ecc_addr   <= {PART, gr_ecc_addr};
-      ecc_syn    <= gr_ecc_syn;
+      ecc_valid <= gr_ecc_valid && valid_e8 && clear_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_uncorr <= gr_ecc_uncorr;
+    ecc_class  <= {1'b0, gr_ecc_class};
+    ecc_addr   <= {PART, gr_ecc_addr};
+    ecc_syn    <= gr_ecc_syn;
   end
 
 endmodule

@@ -46,18 +46,12 @@ module lpm_result_port
   logic [9:0]        unused_spare;
 
   // E11 winner beside the leaf word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_e11  <= 1'b0;
-      err_e11  <= 1'b0;
-      base_e11 <= '0;
-      leaf_e11 <= '0;
-    end else begin
-      hit_e11  <= hit_e10;
-      err_e11  <= err_e10;
-      base_e11 <= base_e10;
-      leaf_e11 <= leaf_e10;
-    end
+  // read only under the lookup valid
+  always_ff @(posedge clk) begin
+    hit_e11  <= hit_e10;
+    err_e11  <= err_e10;
+    base_e11 <= base_e10;
+    leaf_e11 <= leaf_e10;
   end
 
   // E12 correction
@@ -94,16 +88,16 @@ module lpm_result_port
   // leaf ECC event for the log
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ecc_valid  <= 1'b0;
-      ecc_uncorr <= 1'b0;
-      ecc_addr   <= '0;
-      ecc_syn    <= '0;
+      ecc_valid <= 1'b0;
     end else begin
-      ecc_valid  <= hit && (leaf_corrected || leaf_uncorr);
-      ecc_uncorr <= leaf_uncorr;
-      ecc_addr   <= {1'b0, leaf_e11};
-      ecc_syn    <= syndrome_e11;
+      ecc_valid <= hit && (leaf_corrected || leaf_uncorr);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_uncorr <= leaf_uncorr;
+    ecc_addr   <= {1'b0, leaf_e11};
+    ecc_syn    <= syndrome_e11;
   end
 
 endmodule

@@ -6,7 +6,6 @@ module lpm_result_select
   import lpm_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
 
   // configuration
   input  logic [GROUPS-1:0][5:0]         base,
@@ -40,12 +39,8 @@ module lpm_result_select
     for (genvar j = 0; j < i; j++) begin : g_column
       logic at_least;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          at_least <= 1'b1;
-        end else begin
-          at_least <= (base[i] >= base[j]);
-        end
+      always_ff @(posedge clk) begin
+        at_least <= (base[i] >= base[j]);
       end
 
       assign beats[i][j] = at_least;
@@ -81,18 +76,12 @@ module lpm_result_select
   // no leaf read while the leaf SRAMs are being cleared
   assign read = (|hit_e9) && clear_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_e10  <= 1'b0;
-      err_e10  <= 1'b0;
-      base_e10 <= '0;
-      leaf_e10 <= '0;
-    end else begin
-      hit_e10  <= read;
-      err_e10  <= (|err_e9) && clear_done;
-      base_e10 <= winner_base;
-      leaf_e10 <= read_addr;
-    end
+  // the result port reads these only under its lookup valid
+  always_ff @(posedge clk) begin
+    hit_e10  <= read;
+    err_e10  <= (|err_e9) && clear_done;
+    base_e10 <= winner_base;
+    leaf_e10 <= read_addr;
   end
 
 endmodule

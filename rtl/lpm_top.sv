@@ -481,7 +481,6 @@ module lpm_top
 
   lpm_result_select u_select (
     .clk        (clk),
-    .rst_n      (core_rst_n),
     .base       (cfg_base),
     .clear_done (clear_done),
     .hit_e9     (hit_e9),

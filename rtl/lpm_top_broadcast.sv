@@ -46,39 +46,34 @@ module lpm_top_broadcast
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
-      bc_key   <= '0;
       bc_sel   <= 1'b0;
     end else begin
       bc_valid <= valid_e1;
-      bc_key   <= op_valid ? op_key : key_e1;
       bc_sel   <= select;
     end
   end
 
+  // The partition reads the key only under its lookup valid, so the key has
+  // no reset.
+  always_ff @(posedge clk) begin
+    bc_key <= op_valid ? op_key : key_e1;
+  end
+
   // operation fields, loaded only for this partition's operations
-  // The gate opens during reset, so that its reset flops clear in a simulator
-  // that needs a clock edge to see a reset held from time zero.
+  // They have no reset, since the partition reads them only under bc_sel.
   lpm_clock_gate u_operation_gate (
     .clk     (clk),
-    .enable  (select || !rst_n),
+    .enable  (select),
     .scan_en (scan_en),
     .gclk    (operation_clock)
   );
 
-  always_ff @(posedge operation_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      bc_op    <= OP_NOP;
-      bc_grp   <= '0;
-      bc_addr  <= '0;
-      bc_wmask <= '0;
-      bc_wdata <= '0;
-    end else if (select) begin
-      bc_op    <= op_code;
-      bc_grp   <= op_grp;
-      bc_addr  <= op_addr;
-      bc_wmask <= op_wmask;
-      bc_wdata <= op_wdata;
-    end
+  always_ff @(posedge operation_clock) begin
+    bc_op    <= op_code;
+    bc_grp   <= op_grp;
+    bc_addr  <= op_addr;
+    bc_wmask <= op_wmask;
+    bc_wdata <= op_wdata;
   end
 
 endmodule

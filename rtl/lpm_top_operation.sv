@@ -55,31 +55,26 @@ module lpm_top_operation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_line <= '0;
-      part_line <= '0;
     end else begin
       read_line <= {read_line[7:2], read_op};
-      part_line <= {part_line[7:2], op_part};
     end
   end
 
+  always_ff @(posedge clk) begin
+    part_line <= {part_line[7:2], op_part};
+  end
+
   // E9 read data of the tracked partition
-  // The gate opens during reset, so that its reset flops clear in a simulator
-  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (read_line[8] || !rst_n),
+    .enable  (read_line[8]),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
 
-  always_ff @(posedge read_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_data <= '0;
-      rd_part <= '0;
-    end else if (read_line[8]) begin
-      rd_data <= gr_rdata[part_line[8]];
-      rd_part <= part_line[8];
-    end
+  always_ff @(posedge read_clock) begin
+    rd_data <= gr_rdata[part_line[8]];
+    rd_part <= part_line[8];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,35 +93,30 @@ module lpm_top_operation
   // idle slot leaves free.
   assign leaf_op = op_valid && op_leaf;
 
-  // The gate opens during reset, so that its reset flops clear in a simulator
-  // that needs a clock edge to see a reset held from time zero.
   lpm_clock_gate u_leaf_gate (
     .clk     (clk),
-    .enable  (leaf_op || !rst_n),
+    .enable  (leaf_op),
     .scan_en (scan_en),
     .gclk    (leaf_clock)
   );
 
-  always_ff @(posedge leaf_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      leaf_addr_e2 <= '0;
-      leaf_code_e2 <= '0;
-    end else if (leaf_op) begin
-      leaf_addr_e2 <= op_leaf_addr;
-      leaf_code_e2 <= op_leaf_code;
-    end
+  always_ff @(posedge leaf_clock) begin
+    leaf_addr_e2 <= op_leaf_addr;
+    leaf_code_e2 <= op_leaf_code;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      leaf_line      <= '0;
-      leaf_addr_line <= '0;
-      leaf_code_line <= '0;
+      leaf_line <= '0;
     end else begin
-      leaf_line      <= {leaf_line[8:2], leaf_op};
-      leaf_addr_line <= {leaf_addr_line[8:3], leaf_addr_e2};
-      leaf_code_line <= {leaf_code_line[8:3], leaf_code_e2};
+      leaf_line <= {leaf_line[8:2], leaf_op};
     end
+  end
+
+  // address and code are read only under the leaf write flag
+  always_ff @(posedge clk) begin
+    leaf_addr_line <= {leaf_addr_line[8:3], leaf_addr_e2};
+    leaf_code_line <= {leaf_code_line[8:3], leaf_code_e2};
   end
 
   assign leaf_write = leaf_line[9];

@@ -31,24 +31,28 @@ module lpm_top_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_line[1] <= 1'b0;
-      tag_line[1]   <= '0;
-      key_e1        <= '0;
     end else begin
       valid_line[1] <= lk_valid;
-      tag_line[1]   <= lk_tag;
-      key_e1        <= lk_key;
     end
+  end
+
+  // key and tag are read only under the valid line
+  always_ff @(posedge clk) begin
+    tag_line[1] <= lk_tag;
+    key_e1      <= lk_key;
   end
 
   // E2 to E11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_line[11:2] <= '0;
-      tag_line[11:2]   <= '0;
     end else begin
       valid_line[11:2] <= valid_line[10:1];
-      tag_line[11:2]   <= tag_line[10:1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_line[11:2] <= tag_line[10:1];
   end
 
   assign valid_e1  = valid_line[1];
