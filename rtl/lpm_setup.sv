@@ -213,34 +213,29 @@ module lpm_setup
 
   assign active_grp = rb_active ? rb_grp : cmd_grp;
 
-  // mask and seeds are registered so that the hash starts from flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mask_q       <= '0;
-      seed_q       <= '0;
-      active_part  <= '0;
-      active_local <= '0;
-    end else begin
-      mask_q <= '0;
-      seed_q <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (active_grp == 4'(g)) begin
-          mask_q <= key_mask(cfg_base[g]);
-          seed_q <= cfg_seed[g];
-        end
+  // Mask and seeds are registered so that the hash starts from flops. They
+  // follow the group every cycle and are read only by an active command or
+  // rebuild, so they need no reset.
+  always_ff @(posedge clk) begin
+    mask_q <= '0;
+    seed_q <= '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (active_grp == 4'(g)) begin
+        mask_q <= key_mask(cfg_base[g]);
+        seed_q <= cfg_seed[g];
       end
-      case (active_grp)
-        4'd0, 4'd3, 4'd6, 4'd9:  active_local <= 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10: active_local <= 2'd1;
-        default:                 active_local <= 2'd2;
-      endcase
-      case (active_grp)
-        4'd0, 4'd1, 4'd2:        active_part <= 2'd0;
-        4'd3, 4'd4, 4'd5:        active_part <= 2'd1;
-        4'd6, 4'd7, 4'd8:        active_part <= 2'd2;
-        default:                 active_part <= 2'd3;
-      endcase
     end
+    case (active_grp)
+      4'd0, 4'd3, 4'd6, 4'd9:  active_local <= 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10: active_local <= 2'd1;
+      default:                 active_local <= 2'd2;
+    endcase
+    case (active_grp)
+      4'd0, 4'd1, 4'd2:        active_part <= 2'd0;
+      4'd3, 4'd4, 4'd5:        active_part <= 2'd1;
+      4'd6, 4'd7, 4'd8:        active_part <= 2'd2;
+      default:                 active_part <= 2'd3;
+    endcase
   end
 
   // ==========================================================================

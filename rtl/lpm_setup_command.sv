@@ -311,20 +311,12 @@ module lpm_setup_command
   // The operation's fields are selected by registered copies of the state
   // decode, since they fan out to the whole operation register. A request
   // therefore waits one cycle in each state.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sel_leaf         <= 1'b0;
-      sel_filter_read  <= 1'b0;
-      sel_filter_write <= 1'b0;
-      sel_index_read   <= 1'b0;
-      sel_index_write  <= 1'b0;
-    end else begin
-      sel_leaf         <= (state == C_LEAF);
-      sel_filter_read  <= (state == C_FLT_READ) || (state == C_EMPTY_READ);
-      sel_filter_write <= (state == C_FLT_WRITE) || (state == C_EMPTY_WRITE);
-      sel_index_read   <= (state == C_IDX_READ);
-      sel_index_write  <= (state == C_IDX_WRITE);
-    end
+  always_ff @(posedge clk) begin
+    sel_leaf         <= (state == C_LEAF);
+    sel_filter_read  <= (state == C_FLT_READ) || (state == C_EMPTY_READ);
+    sel_filter_write <= (state == C_FLT_WRITE) || (state == C_EMPTY_WRITE);
+    sel_index_read   <= (state == C_IDX_READ);
+    sel_index_write  <= (state == C_IDX_WRITE);
   end
 
   assign op_req = (sel_leaf && (state == C_LEAF)) ||
@@ -438,34 +430,12 @@ module lpm_setup_command
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                <= C_IDLE;
-      beat0                <= '0;
-      beat1                <= '0;
-      target               <= '0;
-      target_corrected     <= 1'b0;
-      target_uncorrectable <= 1'b0;
-      target_syndrome      <= '0;
-      other                <= '0;
-      hash_q               <= '0;
-      words                <= '0;
-      words_corrected      <= '0;
-      words_uncorrectable  <= '0;
-      words_syndrome       <= '0;
-      result               <= DONE;
-      insert_done          <= 1'b0;
-      count_up             <= 1'b0;
-      count_down           <= 1'b0;
-      fence                <= 1'b0;
-      rebuild_after_write  <= 1'b0;
-      emptying             <= 1'b0;
-      rebuild_reason       <= FOR_COMMAND;
-      outcome_seen         <= 1'b0;
-      outcome_ok           <= 1'b0;
-      last_result          <= DONE;
-      entries              <= '0;
-      ev_fence             <= 1'b0;
-      ev_insert            <= 1'b0;
-      ev_reject            <= 1'b0;
+      state       <= C_IDLE;
+      last_result <= DONE;
+      entries     <= '0;
+      ev_fence    <= 1'b0;
+      ev_insert   <= 1'b0;
+      ev_reject   <= 1'b0;
     end else begin
       ev_fence  <= 1'b0;
       ev_insert <= 1'b0;
@@ -473,23 +443,13 @@ module lpm_setup_command
 
       case (state)
         C_IDLE: begin
-          result              <= DONE;
-          insert_done         <= 1'b0;
-          count_up            <= 1'b0;
-          count_down          <= 1'b0;
-          fence               <= 1'b0;
-          rebuild_after_write <= 1'b0;
-          emptying            <= 1'b0;
           if (beat_valid) begin
-            beat0 <= beat;
-            beat1 <= '0;
             state <= second_beat ? C_BEAT1 : C_DISPATCH;
           end
         end
 
         C_BEAT1: begin
           if (beat_valid) begin
-            beat1 <= beat[20:0];
             state <= C_DISPATCH;
           end
         end
@@ -500,43 +460,34 @@ module lpm_setup_command
               state <= C_FINISH;
             end
             CMD_FENCE: begin
-              fence <= 1'b1;
               state <= C_FINISH;
             end
             CMD_LEAF: begin
               state <= C_LEAF;
             end
             CMD_ENTRY, CMD_INSERT: begin
-              if (grp >= 4'(GROUPS)) begin
-                result <= ILLEGAL;
-                state  <= C_FINISH;
-              end else if (bitmap == 8'd0) begin
-                result <= REJECTED;
-                state  <= C_FINISH;
+              if ((grp >= 4'(GROUPS)) || (bitmap == 8'd0)) begin
+                state <= C_FINISH;
               end else begin
                 state <= C_FLT_READ;
               end
             end
             CMD_DELETE: begin
               if (grp >= 4'(GROUPS)) begin
-                result <= ILLEGAL;
-                state  <= C_FINISH;
+                state <= C_FINISH;
               end else begin
                 state <= C_FLT_READ;
               end
             end
             CMD_REBUILD: begin
               if (grp >= 4'(GROUPS)) begin
-                result <= ILLEGAL;
-                state  <= C_FINISH;
+                state <= C_FINISH;
               end else begin
-                rebuild_reason <= FOR_COMMAND;
-                state          <= C_REBUILD;
+                state <= C_REBUILD;
               end
             end
             default: begin
-              result <= ILLEGAL;
-              state  <= C_FINISH;
+              state <= C_FINISH;
             end
           endcase
         end
@@ -559,43 +510,31 @@ module lpm_setup_command
 
         C_FLT_WAIT: begin
           if (rb_valid) begin
-            target               <= slot[0] ? rb_data[1][56:13] : rb_data[0][56:13];
-            target_corrected     <= slot[0] ? rb_corrected[1] : rb_corrected[0];
-            target_uncorrectable <= slot[0] ? rb_uncorrectable[1] : rb_uncorrectable[0];
-            target_syndrome      <= slot[0] ? rb_syndrome[1] : rb_syndrome[0];
-            other                <= slot[0] ? rb_raw[63:0] : rb_raw[127:64];
-            state                <= C_FLT_CHECK;
+            state <= C_FLT_CHECK;
           end
         end
 
         C_FLT_CHECK: begin
           if (ecc_empty || !(target_corrected || target_uncorrectable)) begin
-            hash_q <= hash;
             case (opcode)
               CMD_ENTRY: begin
                 // an unreadable entry is replaced, which is how software repairs it
                 if (target_uncorrectable || holds) begin
                   state <= C_FLT_WRITE;
                 end else begin
-                  result <= REJECTED;
-                  state  <= C_FINISH;
+                  state <= C_FINISH;
                 end
               end
               CMD_INSERT: begin
                 if (target_uncorrectable || present) begin
-                  result <= REJECTED;
-                  state  <= C_FINISH;
+                  state <= C_FINISH;
                 end else begin
                   state <= C_IDX_READ;
                 end
               end
               default: begin
-                if (target_uncorrectable) begin
-                  result <= REJECTED;
-                  state  <= C_FINISH;
-                end else if (!holds) begin
-                  result <= NO_MATCH;
-                  state  <= C_FINISH;
+                if (target_uncorrectable || !holds) begin
+                  state <= C_FINISH;
                 end else begin
                   state <= C_IDX_READ;
                 end
@@ -616,11 +555,7 @@ module lpm_setup_command
 
         C_IDX_WAIT: begin
           if (rb_valid) begin
-            words               <= rb_data;
-            words_corrected     <= rb_corrected;
-            words_uncorrectable <= rb_uncorrectable;
-            words_syndrome      <= rb_syndrome;
-            state               <= C_IDX_CHECK;
+            state <= C_IDX_CHECK;
           end
         end
 
@@ -629,9 +564,7 @@ module lpm_setup_command
         C_IDX_CHECK: begin
           if (ecc_empty || !(|(words_corrected | words_uncorrectable))) begin
             if (|words_uncorrectable) begin
-              result         <= REJECTED;
-              rebuild_reason <= FOR_REPAIR;
-              state          <= C_REBUILD;
+              state <= C_REBUILD;
             end else begin
               state <= C_IDX_CALC;
             end
@@ -639,12 +572,6 @@ module lpm_setup_command
         end
 
         C_IDX_CALC: begin
-          if (opcode == CMD_INSERT) begin
-            words               <= words_insert;
-            rebuild_after_write <= !can_insert;
-          end else begin
-            words <= words_delete;
-          end
           state <= C_FLT_WRITE;
         end
 
@@ -657,8 +584,7 @@ module lpm_setup_command
             if (opcode == CMD_ENTRY) begin
               state <= C_FINISH;
             end else if (rebuild_after_write) begin
-              rebuild_reason <= FOR_INSERT;
-              state          <= C_REBUILD;
+              state <= C_REBUILD;
             end else begin
               state <= C_IDX_WRITE;
             end
@@ -667,10 +593,7 @@ module lpm_setup_command
 
         C_IDX_WRITE: begin
           if (op_grant) begin
-            insert_done <= (opcode == CMD_INSERT);
-            count_up    <= (opcode == CMD_INSERT);
-            count_down  <= (opcode == CMD_DELETE);
-            state       <= C_FINISH;
+            state <= C_FINISH;
           end
         end
 
@@ -679,37 +602,16 @@ module lpm_setup_command
         // ----------------------------------------------------------------
 
         C_REBUILD: begin
-          outcome_seen <= 1'b0;
-          outcome_ok   <= 1'b0;
-          state        <= C_REBUILD_WAIT;
+          state <= C_REBUILD_WAIT;
         end
 
-        // the first outcome counts; a repair rebuild may follow a switch
         C_REBUILD_WAIT: begin
-          if (!outcome_seen && (rebuild_switched || rebuild_abandoned)) begin
-            outcome_seen <= 1'b1;
-            outcome_ok   <= rebuild_switched;
-          end
           if (!rebuild_active && (outcome_seen || rebuild_switched || rebuild_abandoned)) begin
-            case (rebuild_reason)
-              FOR_INSERT: begin
-                if (rebuild_ok) begin
-                  insert_done <= 1'b1;
-                  count_up    <= 1'b1;
-                  state       <= C_FINISH;
-                end else begin
-                  emptying <= 1'b1;
-                  state    <= C_EMPTY_READ;
-                end
-              end
-              FOR_COMMAND: begin
-                result <= rebuild_ok ? DONE : REJECTED;
-                state  <= C_FINISH;
-              end
-              default: begin
-                state <= C_FINISH;
-              end
-            endcase
+            if ((rebuild_reason == FOR_INSERT) && !rebuild_ok) begin
+              state <= C_EMPTY_READ;
+            end else begin
+              state <= C_FINISH;
+            end
           end
         end
 
@@ -722,15 +624,13 @@ module lpm_setup_command
 
         C_EMPTY_WAIT: begin
           if (rb_valid) begin
-            other <= slot[0] ? rb_raw[63:0] : rb_raw[127:64];
             state <= C_EMPTY_WRITE;
           end
         end
 
         C_EMPTY_WRITE: begin
           if (op_grant) begin
-            result <= REJECTED;
-            state  <= C_FINISH;
+            state <= C_FINISH;
           end
         end
 
@@ -755,6 +655,189 @@ module lpm_setup_command
         end
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Command data
+  // ==========================================================================
+
+  // Each of these is written on the way out of C_IDLE, or in the state
+  // before the one that reads it, so none of them needs a reset.
+  always_ff @(posedge clk) begin
+    case (state)
+      C_IDLE: begin
+        result              <= DONE;
+        insert_done         <= 1'b0;
+        count_up            <= 1'b0;
+        count_down          <= 1'b0;
+        fence               <= 1'b0;
+        rebuild_after_write <= 1'b0;
+        emptying            <= 1'b0;
+        if (beat_valid) begin
+          beat0 <= beat;
+          beat1 <= '0;
+        end
+      end
+
+      C_BEAT1: begin
+        if (beat_valid) begin
+          beat1 <= beat[20:0];
+        end
+      end
+
+      C_DISPATCH: begin
+        case (opcode)
+          CMD_NOP, CMD_LEAF: begin
+          end
+          CMD_FENCE: begin
+            fence <= 1'b1;
+          end
+          CMD_ENTRY, CMD_INSERT: begin
+            if (grp >= 4'(GROUPS)) begin
+              result <= ILLEGAL;
+            end else if (bitmap == 8'd0) begin
+              result <= REJECTED;
+            end
+          end
+          CMD_DELETE: begin
+            if (grp >= 4'(GROUPS)) begin
+              result <= ILLEGAL;
+            end
+          end
+          CMD_REBUILD: begin
+            if (grp >= 4'(GROUPS)) begin
+              result <= ILLEGAL;
+            end else begin
+              rebuild_reason <= FOR_COMMAND;
+            end
+          end
+          default: begin
+            result <= ILLEGAL;
+          end
+        endcase
+      end
+
+      C_FLT_WAIT: begin
+        if (rb_valid) begin
+          target               <= slot[0] ? rb_data[1][56:13] : rb_data[0][56:13];
+          target_corrected     <= slot[0] ? rb_corrected[1] : rb_corrected[0];
+          target_uncorrectable <= slot[0] ? rb_uncorrectable[1] : rb_uncorrectable[0];
+          target_syndrome      <= slot[0] ? rb_syndrome[1] : rb_syndrome[0];
+          other                <= slot[0] ? rb_raw[63:0] : rb_raw[127:64];
+        end
+      end
+
+      C_FLT_CHECK: begin
+        if (ecc_empty || !(target_corrected || target_uncorrectable)) begin
+          hash_q <= hash;
+          case (opcode)
+            CMD_ENTRY: begin
+              if (!(target_uncorrectable || holds)) begin
+                result <= REJECTED;
+              end
+            end
+            CMD_INSERT: begin
+              if (target_uncorrectable || present) begin
+                result <= REJECTED;
+              end
+            end
+            default: begin
+              if (target_uncorrectable) begin
+                result <= REJECTED;
+              end else if (!holds) begin
+                result <= NO_MATCH;
+              end
+            end
+          endcase
+        end
+      end
+
+      C_IDX_WAIT: begin
+        if (rb_valid) begin
+          words               <= rb_data;
+          words_corrected     <= rb_corrected;
+          words_uncorrectable <= rb_uncorrectable;
+          words_syndrome      <= rb_syndrome;
+        end
+      end
+
+      C_IDX_CHECK: begin
+        if (ecc_empty || !(|(words_corrected | words_uncorrectable))) begin
+          if (|words_uncorrectable) begin
+            result         <= REJECTED;
+            rebuild_reason <= FOR_REPAIR;
+          end
+        end
+      end
+
+      C_IDX_CALC: begin
+        if (opcode == CMD_INSERT) begin
+          words               <= words_insert;
+          rebuild_after_write <= !can_insert;
+        end else begin
+          words <= words_delete;
+        end
+      end
+
+      C_FLT_WRITE: begin
+        if (op_grant && (opcode != CMD_ENTRY) && rebuild_after_write) begin
+          rebuild_reason <= FOR_INSERT;
+        end
+      end
+
+      C_IDX_WRITE: begin
+        if (op_grant) begin
+          insert_done <= (opcode == CMD_INSERT);
+          count_up    <= (opcode == CMD_INSERT);
+          count_down  <= (opcode == CMD_DELETE);
+        end
+      end
+
+      C_REBUILD: begin
+        outcome_seen <= 1'b0;
+        outcome_ok   <= 1'b0;
+      end
+
+      // the first outcome counts; a repair rebuild may follow a switch
+      C_REBUILD_WAIT: begin
+        if (!outcome_seen && (rebuild_switched || rebuild_abandoned)) begin
+          outcome_seen <= 1'b1;
+          outcome_ok   <= rebuild_switched;
+        end
+        if (!rebuild_active && (outcome_seen || rebuild_switched || rebuild_abandoned)) begin
+          case (rebuild_reason)
+            FOR_INSERT: begin
+              if (rebuild_ok) begin
+                insert_done <= 1'b1;
+                count_up    <= 1'b1;
+              end else begin
+                emptying <= 1'b1;
+              end
+            end
+            FOR_COMMAND: begin
+              result <= rebuild_ok ? DONE : REJECTED;
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+
+      C_EMPTY_WAIT: begin
+        if (rb_valid) begin
+          other <= slot[0] ? rb_raw[63:0] : rb_raw[127:64];
+        end
+      end
+
+      C_EMPTY_WRITE: begin
+        if (op_grant) begin
+          result <= REJECTED;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
 endmodule

@@ -43,12 +43,8 @@ module lpm_setup_ecc_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending    <= '0;
-      ecc_valid  <= 1'b0;
-      ecc_uncorr <= 1'b0;
-      ecc_class  <= '0;
-      ecc_addr   <= '0;
-      ecc_syn    <= '0;
+      pending   <= '0;
+      ecc_valid <= 1'b0;
     end else begin
       ecc_valid <= 1'b0;
       if (load) begin
@@ -56,20 +52,23 @@ module lpm_setup_ecc_queue (
       end else if (!empty) begin
         pending[first] <= 1'b0;
         ecc_valid      <= 1'b1;
-        ecc_uncorr     <= uncorr[first];
-        ecc_class      <= class_code[first];
-        ecc_addr       <= addr[first];
-        ecc_syn        <= syn[first];
       end
     end
   end
 
+  // the event fields are read only with ecc_valid
   always_ff @(posedge clk) begin
     if (load) begin
       uncorr     <= load_uncorr;
       class_code <= load_class;
       addr       <= load_addr;
       syn        <= load_syn;
+    end
+    if (!load && !empty) begin
+      ecc_uncorr <= uncorr[first];
+      ecc_class  <= class_code[first];
+      ecc_addr   <= addr[first];
+      ecc_syn    <= syn[first];
     end
   end
 

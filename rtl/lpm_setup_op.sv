@@ -127,15 +127,16 @@ module lpm_setup_op
   // registered and the select is one level deep.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_select    <= '0;
-      switch_select <= '0;
-      cfg_req_held  <= 1'b0;
+      cfg_req_held <= 1'b0;
     end else begin
       cfg_req_held <= cfg_req;
-      for (int g = 0; g < GROUPS; g++) begin
-        cfg_select[g]    <= (cfg_req_grp == 4'(g));
-        switch_select[g] <= (switch_grp == 4'(g));
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_select[g]    <= (cfg_req_grp == 4'(g));
+      switch_select[g] <= (switch_grp == 4'(g));
     end
   end
 
@@ -207,16 +208,8 @@ module lpm_setup_op
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending     <= 1'b0;
-      held_cfg    <= 1'b0;
-      held_switch <= 1'b0;
-      op_leaf     <= 1'b0;
-      op_code     <= OP_NOP;
     end else if (load) begin
       pending     <= 1'b1;
-      held_cfg    <= cfg_grant;
-      held_switch <= switch_grant;
-      op_leaf     <= work_grant && work_leaf;
-      op_code     <= load_code;
     end else if (fire) begin
       pending <= 1'b0;
     end
@@ -237,14 +230,19 @@ module lpm_setup_op
     endcase
   end
 
+  // the fields are read only with pending, so they need no reset
   always_ff @(posedge clk) begin
     if (load) begin
-      op_part  <= load_part;
-      op_grp   <= load_local;
-      op_key   <= config_wanted ? '0 : work_key;
-      op_addr  <= config_wanted ? '0 : work_addr;
-      op_wmask <= config_wanted ? 3'b000 : work_wmask;
-      op_wdata <= load_wdata;
+      held_cfg    <= cfg_grant;
+      held_switch <= switch_grant;
+      op_leaf     <= work_grant && work_leaf;
+      op_code     <= load_code;
+      op_part     <= load_part;
+      op_grp      <= load_local;
+      op_key      <= config_wanted ? '0 : work_key;
+      op_addr     <= config_wanted ? '0 : work_addr;
+      op_wmask    <= config_wanted ? 3'b000 : work_wmask;
+      op_wdata    <= load_wdata;
     end
   end
 

@@ -24,13 +24,16 @@ module lpm_setup_readback (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid    <= 1'b0;
-      captured <= '0;
+      valid <= 1'b0;
     end else begin
       valid <= rd_valid;
-      if (rd_valid) begin
-        captured <= rd_data;
-      end
+    end
+  end
+
+  // the words are read only with valid
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      captured <= rd_data;
     end
   end
 

@@ -51,11 +51,13 @@ module lpm_shadow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_e2 <= 1'b0;
-      half_e2  <= 1'b0;
     end else begin
       valid_e2 <= read;
-      half_e2  <= hash[0][7];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    half_e2 <= hash[0][7];
   end
 
   // ==========================================================================
@@ -65,18 +67,19 @@ module lpm_shadow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_e3 <= 1'b0;
-      value_e3 <= '0;
-      error_e3 <= 1'b0;
     end else begin
       valid_e3 <= valid_e2;
-      error_e3 <= 1'b0;
-      if (valid_e2) begin
-        for (int t = 0; t < 3; t++) begin
-          value_e3[t] <= cell_data[t][half_e2][13:4];
-        end
-        error_e3 <= cell_uncorrectable[0][half_e2] || cell_uncorrectable[1][half_e2] ||
-                    cell_uncorrectable[2][half_e2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_e3 <= 1'b0;
+    if (valid_e2) begin
+      for (int t = 0; t < 3; t++) begin
+        value_e3[t] <= cell_data[t][half_e2][13:4];
       end
+      error_e3 <= cell_uncorrectable[0][half_e2] || cell_uncorrectable[1][half_e2] ||
+                  cell_uncorrectable[2][half_e2];
     end
   end
 
@@ -87,19 +90,21 @@ module lpm_shadow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sh_valid <= '0;
-      sh_grp   <= '0;
-      sh_slot  <= '0;
-      sh_err   <= 1'b0;
     end else begin
       sh_valid <= '0;
       if (valid_e3) begin
         sh_valid[part] <= 1'b1;
       end
-      sh_grp  <= local_grp;
-      sh_err  <= valid_e3 && error_e3;
-      if (valid_e3) begin
-        sh_slot <= value_e3[0] ^ value_e3[1] ^ value_e3[2];
-      end
+    end
+  end
+
+  // The partition reads group, slot and error only with its valid, so
+  // they need no reset.
+  always_ff @(posedge clk) begin
+    sh_grp <= local_grp;
+    sh_err <= valid_e3 && error_e3;
+    if (valid_e3) begin
+      sh_slot <= value_e3[0] ^ value_e3[1] ^ value_e3[2];
     end
   end
 
