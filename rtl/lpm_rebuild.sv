@@ -209,14 +209,6 @@ module lpm_rebuild
       state           <= R_IDLE;
       active          <= 1'b0;
       grp             <= '0;
-      attempt         <= '0;
-      draw_index      <= '0;
-      counter         <= '0;
-      settle          <= '0;
-      chain           <= 1'b0;
-      seeds           <= '0;
-      cycles          <= '0;
-      cycles_carry    <= 1'b0;
       gather_start    <= 1'b0;
       peel_start      <= 1'b0;
       assign_start    <= 1'b0;
@@ -238,40 +230,25 @@ module lpm_rebuild
       ev_done         <= 1'b0;
       ev_abandon      <= 1'b0;
       seed_we         <= 1'b0;
-      if (active) begin
-        cycles[15:0] <= cycles[15:0] + 16'd1;
-        cycles_carry <= (cycles[15:0] == 16'hFFFE);
-        if (cycles_carry) begin
-          cycles[31:16] <= cycles[31:16] + 16'd1;
-        end
-      end
 
       case (state)
         R_IDLE: begin
           if (start) begin
-            active       <= 1'b1;
-            grp          <= start_grp;
-            attempt      <= '0;
-            draw_index   <= '0;
-            cycles       <= 32'd1;
-            cycles_carry <= 1'b0;
-            ev_start     <= 1'b1;
-            state        <= R_SEED;
+            active   <= 1'b1;
+            grp      <= start_grp;
+            ev_start <= 1'b1;
+            state    <= R_SEED;
           end
         end
 
         // three draws, one seed per table
         R_SEED: begin
-          seeds[draw_index] <= drawn;
-          draw_index        <= draw_index + 2'd1;
-          counter           <= '0;
           if (draw_index == 2'd2) begin
             state <= R_CLEAR;
           end
         end
 
         R_CLEAR: begin
-          counter <= counter + 9'd1;
           if (counter == 9'd255) begin
             gather_start <= 1'b1;
             state        <= R_GATHER;
@@ -300,17 +277,13 @@ module lpm_rebuild
 
         R_ASSIGN: begin
           if (scan_done) begin
-            counter <= '0;
-            state   <= R_ENCODE;
+            state <= R_ENCODE;
           end else if (scan_fail) begin
             state <= R_FAIL;
           end
         end
 
         R_ENCODE: begin
-          if (encode_send) begin
-            counter <= counter + 9'd1;
-          end
           if (counter[8] && ports_idle) begin
             writeback_start <= 1'b1;
             state           <= R_WRITEBACK;
@@ -324,23 +297,16 @@ module lpm_rebuild
             switched <= 1'b1;
           end
           if (writeback_done) begin
-            chain  <= damaged;
-            settle <= '0;
-            state  <= R_SETTLE;
+            state <= R_SETTLE;
           end
         end
 
         // the last shadow reads of the scratch drain before it is reused
         R_SETTLE: begin
-          settle <= settle + 3'd1;
           if (settle == SETTLE_LAST) begin
             if (chain) begin
-              attempt      <= '0;
-              draw_index   <= '0;
-              cycles       <= 32'd1;
-              cycles_carry <= 1'b0;
-              ev_start     <= 1'b1;
-              state        <= R_SEED;
+              ev_start <= 1'b1;
+              state    <= R_SEED;
             end else begin
               active <= 1'b0;
               state  <= R_IDLE;
@@ -353,10 +319,8 @@ module lpm_rebuild
             if (attempt == ATTEMPT_LAST) begin
               state <= R_ABANDON;
             end else begin
-              attempt    <= attempt + 3'd1;
-              draw_index <= '0;
-              ev_start   <= 1'b1;
-              state      <= R_SEED;
+              ev_start <= 1'b1;
+              state    <= R_SEED;
             end
           end
         end
@@ -371,6 +335,80 @@ module lpm_rebuild
         end
       endcase
     end
+  end
+
+  // Attempt, draw index, phase counters, seeds and cycle count are set when
+  // a rebuild, an attempt or a phase starts, before any state reads them, so
+  // they need no reset. The register block copies the cycle count only when
+  // a rebuild finishes.
+  always_ff @(posedge clk) begin
+    if (active) begin
+      cycles[15:0] <= cycles[15:0] + 16'd1;
+      cycles_carry <= (cycles[15:0] == 16'hFFFE);
+      if (cycles_carry) begin
+        cycles[31:16] <= cycles[31:16] + 16'd1;
+      end
+    end
+
+    case (state)
+      R_IDLE: begin
+        if (start) begin
+          attempt      <= '0;
+          draw_index   <= '0;
+          cycles       <= 32'd1;
+          cycles_carry <= 1'b0;
+        end
+      end
+
+      R_SEED: begin
+        seeds[draw_index] <= drawn;
+        draw_index        <= draw_index + 2'd1;
+        counter           <= '0;
+      end
+
+      R_CLEAR: begin
+        counter <= counter + 9'd1;
+      end
+
+      R_ASSIGN: begin
+        if (scan_done) begin
+          counter <= '0;
+        end
+      end
+
+      R_ENCODE: begin
+        if (encode_send) begin
+          counter <= counter + 9'd1;
+        end
+      end
+
+      R_WRITEBACK: begin
+        if (writeback_done) begin
+          chain  <= damaged;
+          settle <= '0;
+        end
+      end
+
+      R_SETTLE: begin
+        settle <= settle + 3'd1;
+        if ((settle == SETTLE_LAST) && chain) begin
+          attempt      <= '0;
+          draw_index   <= '0;
+          cycles       <= 32'd1;
+          cycles_carry <= 1'b0;
+        end
+      end
+
+      R_FAIL: begin
+        if (ports_idle && (attempt != ATTEMPT_LAST)) begin
+          attempt    <= attempt + 3'd1;
+          draw_index <= '0;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // the clock may stop once every pulse has been seen

@@ -143,34 +143,20 @@ module lpm_rebuild_gather
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= G_IDLE;
-      index         <= '0;
-      read_index    <= '0;
-      read_busy     <= 1'b0;
-      read_ready    <= 1'b0;
-      entry         <= '0;
-      corrected     <= '0;
-      uncorrectable <= '0;
-      syndrome      <= '0;
-      half          <= 1'b0;
-      hash_q        <= '0;
-      overflow      <= 1'b0;
-      key_count     <= '0;
-      done          <= 1'b0;
-      fail          <= 1'b0;
-      abandon       <= 1'b0;
+      state      <= G_IDLE;
+      read_busy  <= 1'b0;
+      read_ready <= 1'b0;
+      done       <= 1'b0;
+      fail       <= 1'b0;
+      abandon    <= 1'b0;
     end else begin
       done    <= 1'b0;
       fail    <= 1'b0;
       abandon <= 1'b0;
-      if (overflow_now) begin
-        overflow <= 1'b1;
-      end
 
       // read requested, data back, data taken
       if (op_grant && op_req) begin
-        read_busy  <= 1'b1;
-        read_index <= read_index + 10'd1;
+        read_busy <= 1'b1;
       end
       if (rb_valid) begin
         read_ready <= 1'b1;
@@ -184,11 +170,7 @@ module lpm_rebuild_gather
       case (state)
         G_IDLE: begin
           if (start) begin
-            index      <= '0;
-            read_index <= '0;
-            key_count  <= '0;
-            overflow   <= 1'b0;
-            state      <= G_WAIT;
+            state <= G_WAIT;
           end
         end
 
@@ -196,12 +178,7 @@ module lpm_rebuild_gather
           if (overflow) begin
             state <= G_DRAIN;
           end else if (take) begin
-            entry         <= rb_data;
-            corrected     <= rb_corrected;
-            uncorrectable <= rb_uncorrectable;
-            syndrome      <= rb_syndrome;
-            half          <= 1'b0;
-            state         <= G_CHECK;
+            state <= G_CHECK;
           end
         end
 
@@ -213,34 +190,21 @@ module lpm_rebuild_gather
           end
         end
 
-        // The hash is registered, so that it and the request to the ports
-        // fall in separate cycles.
         G_ENTRY: begin
-          hash_q <= hash;
           if (present) begin
             state <= G_SEND;
-          end else if (!half) begin
-            half <= 1'b1;
-          end else if (last_half) begin
+          end else if (half && last_half) begin
             state <= G_DRAIN;
-          end else begin
-            index <= index + 10'd1;
+          end else if (half) begin
             state <= G_WAIT;
           end
         end
 
         G_SEND: begin
-          if (send) begin
-            key_count <= key_count + 11'd1;
-            if (!half) begin
-              half  <= 1'b1;
-              state <= G_ENTRY;
-            end else if (last_half) begin
-              state <= G_DRAIN;
-            end else begin
-              index <= index + 10'd1;
-              state <= G_WAIT;
-            end
+          if (send && half) begin
+            state <= last_half ? G_DRAIN : G_WAIT;
+          end else if (send) begin
+            state <= G_ENTRY;
           end
         end
 
@@ -261,6 +225,63 @@ module lpm_rebuild_gather
         end
       endcase
     end
+  end
+
+  // Addresses, count and entry are set at the start or with the read that
+  // they come from, before any state reads them, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (overflow_now) begin
+      overflow <= 1'b1;
+    end
+    if (op_grant && op_req) begin
+      read_index <= read_index + 10'd1;
+    end
+
+    case (state)
+      G_IDLE: begin
+        if (start) begin
+          index      <= '0;
+          read_index <= '0;
+          key_count  <= '0;
+          overflow   <= 1'b0;
+        end
+      end
+
+      G_WAIT: begin
+        if (!overflow && take) begin
+          entry         <= rb_data;
+          corrected     <= rb_corrected;
+          uncorrectable <= rb_uncorrectable;
+          syndrome      <= rb_syndrome;
+          half          <= 1'b0;
+        end
+      end
+
+      // The hash is registered, so that it and the request to the ports
+      // fall in separate cycles.
+      G_ENTRY: begin
+        hash_q <= hash;
+        if (!present && !half) begin
+          half <= 1'b1;
+        end else if (!present && !last_half) begin
+          index <= index + 10'd1;
+        end
+      end
+
+      G_SEND: begin
+        if (send) begin
+          key_count <= key_count + 11'd1;
+          if (!half) begin
+            half <= 1'b1;
+          end else if (!last_half) begin
+            index <= index + 10'd1;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
 endmodule

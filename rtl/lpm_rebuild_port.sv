@@ -290,17 +290,17 @@ module lpm_rebuild_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid    <= 1'b0;
-      res_overflow <= 1'b0;
-      res_fault    <= 1'b0;
+      res_valid <= 1'b0;
     end else begin
-      res_valid    <= mod_valid;
-      res_overflow <= mod_valid && overflow;
-      res_fault    <= mod_valid && fault;
+      res_valid <= mod_valid;
     end
   end
 
+  // The scan takes a fault only with res_valid, and the gather reads an
+  // overflow only in the phase whose start clears its flag.
   always_ff @(posedge clk) begin
+    res_overflow <= mod_valid && overflow;
+    res_fault    <= mod_valid && fault;
     if (mod_valid) begin
       res_op        <= mod_op;
       res_word      <= mod_word;

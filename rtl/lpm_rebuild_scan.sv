@@ -252,86 +252,33 @@ module lpm_rebuild_scan (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= S_IDLE;
-      replay           <= 1'b0;
-      round            <= '0;
-      rounds           <= '0;
-      table_index      <= '0;
-      peeled           <= '0;
-      round_peeled     <= 1'b0;
-      faulted          <= 1'b0;
-      issue_word       <= '0;
-      inflight         <= '0;
-      queue_head       <= '0;
-      queue_tail       <= '0;
-      queue_count      <= '0;
-      word             <= '0;
-      cells            <= '0;
-      pending          <= '0;
-      value_low_valid  <= 1'b0;
-      value_high_valid <= 1'b0;
-      value_low        <= '0;
-      value_high       <= '0;
-      done             <= 1'b0;
-      fail             <= 1'b0;
+      state <= S_IDLE;
+      done  <= 1'b0;
+      fail  <= 1'b0;
     end else begin
       done <= 1'b0;
       fail <= 1'b0;
-      if (any_fault) begin
-        faulted <= 1'b1;
-      end
-
-      // scan reads in flight and queued results
-      if (issue && req_ready[table_index]) begin
-        issue_word <= issue_word + step;
-      end
-      inflight    <= inflight + {2'd0, issue && req_ready[table_index]} - {2'd0, push};
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
-      if (push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
 
       case (state)
         S_IDLE: begin
-          faulted <= 1'b0;
           if (start_peel) begin
-            replay       <= 1'b0;
-            round        <= 4'd1;
-            table_index  <= 2'd0;
-            peeled       <= '0;
-            round_peeled <= 1'b0;
-            rounds       <= '0;
-            state        <= (key_count == '0) ? S_FINISH : S_TABLE;
+            state <= (key_count == '0) ? S_FINISH : S_TABLE;
           end else if (start_assign) begin
-            replay      <= 1'b1;
-            round       <= rounds;
-            table_index <= 2'd2;
-            state       <= (rounds == '0) ? S_FINISH : S_TABLE;
+            state <= (rounds == '0) ? S_FINISH : S_TABLE;
           end
         end
 
         // no write of the previous table may be pending
         S_TABLE: begin
-          inflight    <= '0;
-          queue_head  <= '0;
-          queue_tail  <= '0;
-          queue_count <= '0;
           if (ports_idle) begin
-            issue_word <= replay ? 9'd255 : 9'd0;
-            state      <= S_STREAM;
+            state <= S_STREAM;
           end
         end
 
         S_STREAM: begin
           if (pop) begin
             if (queue_hits[queue_head] != 2'b00) begin
-              cells   <= queue_data[queue_head];
-              word    <= queue_word[queue_head];
-              pending <= queue_hits[queue_head];
-              state   <= S_HALF;
+              state <= S_HALF;
             end else if (queue_word[queue_head] == last_word) begin
               state <= S_NEXT;
             end
@@ -341,23 +288,14 @@ module lpm_rebuild_scan (
         S_HALF: begin
           if (send) begin
             if (replay) begin
-              value_low_valid  <= 1'b0;
-              value_high_valid <= 1'b0;
-              state            <= S_VALUE;
-            end else begin
-              pending[half] <= 1'b0;
-              cells         <= cells_new;
-              peeled        <= peeled + 11'd1;
-              round_peeled  <= 1'b1;
-              rounds        <= round;
-              if (last_half) begin
-                if (peeled + 11'd1 == key_count) begin
-                  state <= S_FINISH;
-                end else if (word == last_word) begin
-                  state <= S_NEXT;
-                end else begin
-                  state <= S_STREAM;
-                end
+              state <= S_VALUE;
+            end else if (last_half) begin
+              if (peeled + 11'd1 == key_count) begin
+                state <= S_FINISH;
+              end else if (word == last_word) begin
+                state <= S_NEXT;
+              end else begin
+                state <= S_STREAM;
               end
             end
           end
@@ -365,17 +303,7 @@ module lpm_rebuild_scan (
 
         // replay: both partner values are in
         S_VALUE: begin
-          if (low_now) begin
-            value_low_valid <= 1'b1;
-            value_low       <= res_value[table_low];
-          end
-          if (high_now) begin
-            value_high_valid <= 1'b1;
-            value_high       <= res_value[table_high];
-          end
           if (settle) begin
-            pending[half] <= 1'b0;
-            cells         <= cells_new;
             if (!last_half) begin
               state <= S_HALF;
             end else if (word == last_word) begin
@@ -388,27 +316,18 @@ module lpm_rebuild_scan (
 
         S_NEXT: begin
           if (replay) begin
-            if (table_index != 2'd0) begin
-              table_index <= table_index - 2'd1;
-              state       <= S_TABLE;
-            end else if (round != 4'd1) begin
-              round       <= round - 4'd1;
-              table_index <= 2'd2;
-              state       <= S_TABLE;
+            if ((table_index != 2'd0) || (round != 4'd1)) begin
+              state <= S_TABLE;
             end else begin
               state <= S_FINISH;
             end
           end else begin
             if (table_index != 2'd2) begin
-              table_index <= table_index + 2'd1;
-              state       <= S_TABLE;
+              state <= S_TABLE;
             end else if (!round_peeled || (round == ROUND_LAST)) begin
               state <= S_FAIL;
             end else begin
-              round        <= round + 4'd1;
-              round_peeled <= 1'b0;
-              table_index  <= 2'd0;
-              state        <= S_TABLE;
+              state <= S_TABLE;
             end
           end
         end
@@ -429,6 +348,113 @@ module lpm_rebuild_scan (
         end
       endcase
     end
+  end
+
+  // Every register below is set when a peel, a replay, a table or a word
+  // starts, before any state reads it, so none of them needs a reset.
+  always_ff @(posedge clk) begin
+    if (any_fault) begin
+      faulted <= 1'b1;
+    end
+
+    // scan reads in flight and queued results
+    if (issue && req_ready[table_index]) begin
+      issue_word <= issue_word + step;
+    end
+    inflight    <= inflight + {2'd0, issue && req_ready[table_index]} - {2'd0, push};
+    queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+    if (push) begin
+      queue_tail <= queue_tail + 2'd1;
+    end
+    if (pop) begin
+      queue_head <= queue_head + 2'd1;
+    end
+
+    case (state)
+      S_IDLE: begin
+        faulted <= 1'b0;
+        if (start_peel) begin
+          replay       <= 1'b0;
+          round        <= 4'd1;
+          table_index  <= 2'd0;
+          peeled       <= '0;
+          round_peeled <= 1'b0;
+          rounds       <= '0;
+        end else if (start_assign) begin
+          replay      <= 1'b1;
+          round       <= rounds;
+          table_index <= 2'd2;
+        end
+      end
+
+      S_TABLE: begin
+        inflight    <= '0;
+        queue_head  <= '0;
+        queue_tail  <= '0;
+        queue_count <= '0;
+        if (ports_idle) begin
+          issue_word <= replay ? 9'd255 : 9'd0;
+        end
+      end
+
+      S_STREAM: begin
+        if (pop && (queue_hits[queue_head] != 2'b00)) begin
+          cells   <= queue_data[queue_head];
+          word    <= queue_word[queue_head];
+          pending <= queue_hits[queue_head];
+        end
+      end
+
+      S_HALF: begin
+        if (send && replay) begin
+          value_low_valid  <= 1'b0;
+          value_high_valid <= 1'b0;
+        end else if (send) begin
+          pending[half] <= 1'b0;
+          cells         <= cells_new;
+          peeled        <= peeled + 11'd1;
+          round_peeled  <= 1'b1;
+          rounds        <= round;
+        end
+      end
+
+      S_VALUE: begin
+        if (low_now) begin
+          value_low_valid <= 1'b1;
+          value_low       <= res_value[table_low];
+        end
+        if (high_now) begin
+          value_high_valid <= 1'b1;
+          value_high       <= res_value[table_high];
+        end
+        if (settle) begin
+          pending[half] <= 1'b0;
+          cells         <= cells_new;
+        end
+      end
+
+      S_NEXT: begin
+        if (replay) begin
+          if (table_index != 2'd0) begin
+            table_index <= table_index - 2'd1;
+          end else if (round != 4'd1) begin
+            round       <= round - 4'd1;
+            table_index <= 2'd2;
+          end
+        end else begin
+          if (table_index != 2'd2) begin
+            table_index <= table_index + 2'd1;
+          end else if (round_peeled && (round != ROUND_LAST)) begin
+            round        <= round + 4'd1;
+            round_peeled <= 1'b0;
+            table_index  <= 2'd0;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // ==========================================================================

@@ -109,28 +109,15 @@ module lpm_rebuild_writeback (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= W_IDLE;
-      address         <= '0;
-      upper           <= 1'b0;
-      cells           <= '0;
-      word_damaged    <= '0;
-      event_corrected <= '0;
-      event_uncorr    <= '0;
-      event_syndrome  <= '0;
-      event_word      <= '0;
-      shadow_enable   <= 1'b0;
-      damaged         <= 1'b0;
-      done            <= 1'b0;
+      state         <= W_IDLE;
+      shadow_enable <= 1'b0;
+      done          <= 1'b0;
     end else begin
       done <= 1'b0;
 
       case (state)
         W_IDLE: begin
           if (start) begin
-            address       <= '0;
-            upper         <= 1'b0;
-            word_damaged  <= '0;
-            damaged       <= 1'b0;
             shadow_enable <= 1'b1;
             state         <= W_READ;
           end
@@ -143,38 +130,17 @@ module lpm_rebuild_writeback (
         end
 
         W_CAPTURE: begin
-          for (int t = 0; t < 3; t++) begin
-            cells[t][{upper, 1'b0}] <= cell_data[t][0];
-            cells[t][{upper, 1'b1}] <= cell_data[t][1];
-            if (|cell_uncorrectable[t]) begin
-              word_damaged[t] <= 1'b1;
-              damaged         <= 1'b1;
-            end
-            for (int h = 0; h < 2; h++) begin
-              event_corrected[2*t+h] <= cell_corrected[t][h];
-              event_uncorr[2*t+h]    <= cell_uncorrectable[t][h];
-              event_syndrome[2*t+h]  <= cell_syndrome[t][h];
-            end
-          end
-          event_word <= {address, upper};
-          state      <= W_EVENTS;
+          state <= W_EVENTS;
         end
 
         // the queue was empty when the read was issued
         W_EVENTS: begin
-          upper <= !upper;
           state <= upper ? W_WRITE : W_READ;
         end
 
         W_WRITE: begin
           if (op_grant) begin
-            word_damaged <= '0;
-            if (address == 7'd127) begin
-              state <= W_SWITCH;
-            end else begin
-              address <= address + 7'd1;
-              state   <= W_READ;
-            end
+            state <= (address == 7'd127) ? W_SWITCH : W_READ;
           end
         end
 
@@ -193,6 +159,54 @@ module lpm_rebuild_writeback (
         end
       endcase
     end
+  end
+
+  // Address, cells and events are set at the start or with the read that
+  // they come from, before any state reads them, so they need no reset.
+  always_ff @(posedge clk) begin
+    case (state)
+      W_IDLE: begin
+        if (start) begin
+          address      <= '0;
+          upper        <= 1'b0;
+          word_damaged <= '0;
+          damaged      <= 1'b0;
+        end
+      end
+
+      W_CAPTURE: begin
+        for (int t = 0; t < 3; t++) begin
+          cells[t][{upper, 1'b0}] <= cell_data[t][0];
+          cells[t][{upper, 1'b1}] <= cell_data[t][1];
+          if (|cell_uncorrectable[t]) begin
+            word_damaged[t] <= 1'b1;
+            damaged         <= 1'b1;
+          end
+          for (int h = 0; h < 2; h++) begin
+            event_corrected[2*t+h] <= cell_corrected[t][h];
+            event_uncorr[2*t+h]    <= cell_uncorrectable[t][h];
+            event_syndrome[2*t+h]  <= cell_syndrome[t][h];
+          end
+        end
+        event_word <= {address, upper};
+      end
+
+      W_EVENTS: begin
+        upper <= !upper;
+      end
+
+      W_WRITE: begin
+        if (op_grant) begin
+          word_damaged <= '0;
+          if (address != 7'd127) begin
+            address <= address + 7'd1;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
 endmodule
