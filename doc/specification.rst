@@ -599,6 +599,64 @@ seed write in the first access after the release of ``rst_n`` thus completes
 about 2,100 cycles after the release and takes effect in its partition.
 Reads, and writes to other registers, are answered during the clear.
 
+5.5 Registers without reset
+---------------------------
+
+A register of the top keeps its asynchronous reset wherever its reset value
+is observed.  These are the valid bits of every pipeline stage, state
+machines, the counters and flags that decide a step from their reset value,
+the memory-clear address, the seed generator (its reset state gives the
+first seeds after every reset), the configuration, status, counter and
+ECC-log registers (they read zero after reset), handshake and toggle flags,
+synchronizers, the interrupt and the output port registers (``rs_*``,
+``upd_ready``, ``apb_*``).  Every other register of the top loads without a
+reset, and each of its readers qualifies it by a register with a reset (a
+valid or a state) that keeps it unobserved until it has been written after
+the release.  Data that travels with a valid, words read from an SRAM, keys,
+hashes, slots and cells, and the addresses and counts that a state machine
+sets when it enters a phase are of this kind.  The partition's registers
+keep the reset of release 1.0.  Its port flops take the broadcast fields
+without a reset, and the partition reads them only under ``bc_valid`` and
+``bc_sel``, which keep theirs.
+
+Both clocks run during either reset (section 5.3), so a register that loads
+in every cycle is also rewritten while its domain is in reset.  The SRAMs'
+chip and write enables and the clock gates' enables depend only on
+registers with a reset.  The four-state reset simulation of the project
+checks this (section 9).
+
+The registers of the top are counted by module in the following table, in
+bits of the RTL.  Synthesis removes 50 bits that nothing reads among those
+without a reset, so 2,341 of the 6,153 flops with a reset of release 1.0
+keep it and 3,812 lose it.
+
+==================================  =====  =====  ================================================
+Module                              Keep   Lose   Registers that keep the reset
+==================================  =====  =====  ================================================
+lookup port (``u_port``)            11     146    valids of E1 to E11
+broadcast, four copies              8      1,028  ``bc_valid``, ``bc_sel``
+result capture, four copies         4      276    ECC event valid
+table reads and leaf writes         16     624    read and leaf-write valids
+leaf bank                           13     41     clear address and flag, read valid
+result port                         36     43     ``rs_*``, leaf ECC event valid
+longest-hit select                  0      87
+register block                      1,955  4      configuration, logs, counters, handshake
+APB bridge and synchronizers        46     0      state, handshake, ``apb_rdata``, synchronizers
+setup unit (``u_setup``)            1      148    error injection flag
+update command sequence             145    444    state, beat valids, results, entry counts
+operation register                  6      30     pending flag, configuration handshake
+ECC event queue                     7      22     event valids
+read-back register                  1      192    valid
+shadow slot                         6      45     valids
+rebuild sequence                    20     159    state, busy flag, group, phase pulses
+seed generator                      36     0      LFSR state
+scratch ports, three copies         12     6      operation and write-queue valids
+gather                              8      192    state, read handshake, phase pulses
+peel and replay scan                5      139    state, phase pulses
+write-back                          5      236    state, phase pulses
+total                               2,341  3,862
+==================================  =====  =====  ================================================
+
 6 Floorplan, power and clocking
 ===============================
 
