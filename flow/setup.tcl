@@ -32,7 +32,7 @@ if {$level eq "lpm_top"} {
 # ----------------------------------------------------------------------------
 
 # Setup is timed and repaired at SS (0.63 V, 100 C), hold at FF (0.77 V,
-# 25 C). A partition's timing views are written one corner a session, TT
+# 0 C). A partition's timing views are written one corner a session, TT
 # included.
 # The SRAM models have one typical view, which serves every corner.
 if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
