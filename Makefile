@@ -643,6 +643,34 @@ own-checks:
         own-views-partition own-views-top
 
 # ----------------------------------------------------------------------------
+# Exceptions of the top
+# ----------------------------------------------------------------------------
+
+# The endpoints that each exception of the top's constraints covers, counted
+# on the routed top at SS as the sign-off command counts them, one mode a
+# session. EXCEPTIONS_TOP and EXCEPTIONS_ABSTRACT can name the routed top and
+# the partition's views of another build.
+EXCEPTIONS          := $(BUILD)/exceptions
+EXCEPTIONS_TOP      := $(TOP)
+EXCEPTIONS_ABSTRACT := $(PARTITION_ABSTRACT)
+
+report-exceptions:
+	@mkdir -p $(EXCEPTIONS)
+	@for mode in $(OWN_MODES); do \
+	  FLOW_LEVEL=lpm_top FLOW_DIR=$(EXCEPTIONS) FLOW_ABSTRACT=$(EXCEPTIONS_ABSTRACT) \
+	  REPORT_MODE=$$mode REPORT_SDC=constraints/lpm_top_$$mode.sdc REPORT_OUT=$(EXCEPTIONS)/$$mode.txt \
+	  REPORT_NETLIST=$(EXCEPTIONS_TOP)/final/lpm_top.v REPORT_SPEF=$(EXCEPTIONS_TOP)/final/lpm_top.spef \
+	    $(LAYOUT) flow/report_exceptions.tcl > $(EXCEPTIONS)/$$mode.log 2>&1 || \
+	    { tail -n 5 $(EXCEPTIONS)/$$mode.log; exit 1; }; \
+	done
+	@printf '%-6s %4s  %7s  %s\n' mode line covered constraint
+	@cat $(foreach mode,$(OWN_MODES),$(EXCEPTIONS)/$(mode).txt)
+	@cat $(foreach mode,$(OWN_MODES),$(EXCEPTIONS)/$(mode).txt) | \
+	  awk '{count++; covered += $$3} END {printf "%d exceptions, %d excepted endpoints\n", count, covered}'
+
+.PHONY: report-exceptions
+
+# ----------------------------------------------------------------------------
 # Tests of the own checks
 # ----------------------------------------------------------------------------
 
