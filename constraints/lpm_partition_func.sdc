@@ -63,8 +63,12 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 
 # Both ends are flops in the top, which keeps 45% of the period outside.
+# The inputs' minimum delay is the earliest launch that flat timing finds at
+# FF less the skew allowance and a margin (Hornblende-LPM partition
+# interface, section 4). The flat check reads it from this variable.
+set inputs_min_delay 15
 set_input_delay  {*}$outside -max 424 $inputs_clocked
-set_input_delay  {*}$outside -min 0   $inputs_clocked
+set_input_delay  {*}$outside -min $inputs_min_delay $inputs_clocked
 set_output_delay {*}$outside -max 424 $outputs_clocked
 set_output_delay {*}$outside -min 0   $outputs_clocked
 

@@ -62,9 +62,12 @@ set outside [at_mean_arrival clk]
 # Scan and functional ports
 # ----------------------------------------------------------------------------
 
-# Shift runs at 100 MHz with half the period outside at each end.
+# Shift runs at 100 MHz with half the period outside at each end. The
+# inputs' minimum delay is that of functional mode, since the same top
+# flops and scan ports launch them.
+set inputs_min_delay 15
 set_input_delay  {*}$outside -max 5000 $inputs_clocked
-set_input_delay  {*}$outside -min 0    $inputs_clocked
+set_input_delay  {*}$outside -min $inputs_min_delay $inputs_clocked
 set_output_delay {*}$outside -max 5000 $outputs_clocked
 set_output_delay {*}$outside -min 0    $outputs_clocked
 

@@ -90,3 +90,50 @@ E8    compare, bitmap test, popcount, leaf address; ``gr_`` flops
 
 After its reset is released the partition writes zero to every index and
 filter word (256 cycles), with ``gr_hit`` low meanwhile.
+
+4 Input timing
+==============
+
+The ``bc_`` and ``scan_in`` inputs are constrained with a minimum input delay
+of 15 ps in both modes, counted like every port delay of the partition from
+its registers' mean clock arrival, and B0 inherits it.  The delay stands for
+the earliest that the top can change such a pin after the partition's
+registers are clocked.  That is the launching top flop's clock-to-output
+plus the wire and buffers to the pin, less the clock skew between that flop
+and the partition's registers.
+
+The delay is derived from flat timing of release 1.0 at FF in functional
+mode, with both levels' extracted parasitics.  The shortest launch of each
+placement and the result after the skew allowance are given in the following
+table, in ps.
+
+=========  ================  ===============  ================  =========  ======
+Placement  Pin               Clock-to-output  Wire and buffers  Allowance  Result
+=========  ================  ===============  ================  =========  ======
+u_part0    ``bc_key[16]``    38.4             70.7              30         79.1
+u_part1    ``bc_valid``      40.0             10.0              30         20.0
+u_part2    ``bc_wdata[81]``  38.0             12.1              30         20.1
+u_part3    ``bc_key[32]``    37.2             45.7              30         52.9
+=========  ================  ===============  ================  =========  ======
+
+The allowance is the 30 ps by which the registers either side of the ports
+may differ (Hornblende-LPM specification, section 6.4).  The ``scan_in``
+pins are driven from the top's scan ports, whose own minimum input delay is
+0 ps from the top's registers' mean clock, and reach the partitions at least
+65.2 ps later (``u_part0``), so the broadcast flops bind.  The smallest result
+is 20.0 ps.  A margin of 5 ps is kept, since the top's datapath registers are
+to become the scan flop SDFHx1, whose clock-to-output at FF is 2.5 to 3.5 ps
+shorter than that of DFFASRHQNx1 at the same slew and load, and their wires
+will change with the new layout.  The minimum input delay is therefore
+15 ps.
+
+The flat timing check of the project measures the figure that this delay
+must not exceed.  For each placement, mode and corner it reports the
+earliest arrival at these pins less the mean early clock arrival at the
+partition's registers, with the shortest launch behind it, and fails where
+the arrival is under the delay that the partition's constraints set.  On
+release 1.0 the arrivals at FF are 55.0 ps (``u_part1``), 63.7 ps
+(``u_part2``), 69.7 ps (``u_part0``) and 70.0 ps (``u_part3``), above the
+launches of the table, because the broadcast flops of ``u_part1`` and
+``u_part2`` are clocked 3 to 13 ps after those partitions' registers.  The
+derivation is repeated on every new layout of the top.

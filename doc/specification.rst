@@ -236,7 +236,9 @@ Ports      Top's share, the partition's SDC delay      Partition's share
 
 The top keeps 45% of the period because its wires between the flops under a
 partition and that partition's pins run up to 200 um, while the partition's
-port flops stand next to its pins.  The minimum delay is 0 ps at both ends.
+port flops stand next to its pins.  The minimum output delay is 0 ps, and
+the minimum input delay of 15 ps is derived from flat timing in the
+Hornblende-LPM partition interface, section 4.
 
 4 Setup unit and rebuild
 ========================

@@ -49,18 +49,21 @@ max    = 0.03
 # ----------------------------------------------------------------------------
 
 # The broadcast inputs and group results come from and go to flops in the
-# top, which keeps 45% of the core period outside the partition.
+# top, which keeps 45% of the core period outside the partition. The
+# inputs' minimum delay is the top's earliest launch, derived from flat
+# timing in the partition interface, section 4.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.424]
+input_ns  = [0.015, 0.424]
 output_ns = [0.0, 0.424]
 
-# scan shift at 100 MHz: half the period at each end
+# scan shift at 100 MHz: half the period at each end, and the functional
+# minimum input delay
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
+input_ns  = [0.015, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
