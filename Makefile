@@ -566,7 +566,9 @@ own-reset:
 # ----------------------------------------------------------------------------
 
 # The top's netlist with the partitions' netlists and SPEF under their
-# instances, timed with the top's constraints, one mode and corner a session
+# instances, timed with the top's constraints, one mode and corner a session.
+# Each partition's inputs are held to the minimum input delay of its own
+# constraints of that mode.
 own-flat: own-views-partition own-views-top
 	@mkdir -p $(OWN)/flat
 	@failed=0; \
@@ -575,6 +577,7 @@ own-flat: own-views-partition own-views-top
 	    log=$(OWN)/flat/$${mode}_$$corner.log; \
 	    FLOW_DIR=$(OWN)/flat FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_SDC=constraints/lpm_top_$$mode.sdc FLAT_REPORT=$(OWN)/flat/$${mode}_$$corner.rpt \
+	    FLAT_BLOCK_SDC=constraints/lpm_partition_$$mode.sdc \
 	    FLAT_VIEWS="$(OWN)/lpm_top/views $(OWN)/lpm_partition/views" \
 	      $(LAYOUT) flow/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep -h -e '^flat' -e '^FAIL' $$log | sed 's/^/lpm_top: /'; \
@@ -722,6 +725,36 @@ $(eval $(call own_case,flat_late_clock, \
   FLAT_REPORT=$(CASES)/flat_late_clock/timing.rpt FLAT_VIEWS=$(CASES)/flat_late_clock \
     $(LAYOUT) flow/check_flat_timing.tcl, \
   ^FAIL func ss setup: ))
+
+# The partition's functional constraints with a minimum input delay above
+# the earliest arrival that the top gives any placement, on the A0 views of
+# both levels: the flat check must fail on the input budget at FF. This
+# case is kept out of test-checks, which CI runs without a routed top.
+FLAT_INPUT_CASE := $(CASES)/flat_input_delay
+
+$(FLAT_INPUT_CASE).failed: tests/cases/flat_input_delay.sed constraints/lpm_partition_func.sdc \
+                           flow/check_flat_timing.tcl own-views-partition own-views-top FORCE
+	@rm -f $@
+	@mkdir -p $(FLAT_INPUT_CASE)
+	@sed -f tests/cases/flat_input_delay.sed constraints/lpm_partition_func.sdc \
+	  > $(FLAT_INPUT_CASE)/lpm_partition_func.sdc
+	@! cmp -s constraints/lpm_partition_func.sdc $(FLAT_INPUT_CASE)/lpm_partition_func.sdc || { \
+	  echo "flat_input_delay: the constraints set no minimum input delay to raise"; exit 1; }
+	@FLOW_DIR=$(FLAT_INPUT_CASE) FLAT_MODE=func FLAT_CORNER=ff FLAT_SDC=constraints/lpm_top_func.sdc \
+	  FLAT_BLOCK_SDC=$(FLAT_INPUT_CASE)/lpm_partition_func.sdc FLAT_REPORT=$(FLAT_INPUT_CASE)/timing.rpt \
+	  FLAT_VIEWS="$(OWN)/lpm_top/views $(OWN)/lpm_partition/views" \
+	  $(LAYOUT) flow/check_flat_timing.tcl > $(FLAT_INPUT_CASE).log 2>&1; echo $$? > $(FLAT_INPUT_CASE).status
+	@if [ "$$(cat $(FLAT_INPUT_CASE).status)" = 0 ]; then \
+	  echo "flat_input_delay: the check passed a raised input delay"; exit 1; fi
+	@grep -q '^FAIL func ff inputs: ' $(FLAT_INPUT_CASE).log || { \
+	  echo "flat_input_delay: the check failed, but not on the input budget"; \
+	  grep -e FAIL -e rror $(FLAT_INPUT_CASE).log | head; exit 1; }
+	@grep '^FAIL func ff inputs: ' $(FLAT_INPUT_CASE).log | sed 's/^/flat_input_delay: /'
+	@touch $@
+
+test-flat-inputs: $(FLAT_INPUT_CASE).failed
+
+.PHONY: test-flat-inputs
 
 $(eval $(call own_case,clock_weak_buffer, \
   $(OWN_STITCHED) tests/cases/clock_weak_buffer.tcl scripts/level_views.tcl flow/check_clock_slew.tcl, \

@@ -9,7 +9,8 @@
 # sourced: it loads the cells and SRAMs alone. FLAT_SDC may name several
 # files, read in order, such as a mode's constraints and a revision's
 # margins over them. With FLAT_MAX_SLEW (ps) set, every pin's slew is held
-# to it as well.
+# to it as well. FLAT_BLOCK_SDC names the lower level's constraints of the
+# mode, whose minimum input delay each instance's inputs are held to.
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set sdc    $::env(FLAT_SDC)
@@ -228,9 +229,148 @@ foreach {part cells} $parts {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Input budget of the lower level
+# ----------------------------------------------------------------------------
+
+# The lower level's constraints assume a minimum input delay at its clocked
+# inputs, counted from its registers' mean clock arrival. Each instance's
+# earliest arrival at those pins, less its registers' mean early clock
+# arrival, must be at least that delay. FLAT_BLOCK_SDC names the level's
+# constraints of this mode, read in order. They run in an interpreter of
+# their own in which every timing command does nothing and get_ports gives
+# back its patterns, so their variables can be read without that design.
+proc block_budget {files} {
+  set reader [interp create]
+  $reader eval {
+    proc unknown {args} { return "" }
+    proc get_ports {args} { return [lindex $args end] }
+  }
+  foreach file $files {
+    $reader eval [list source $file]
+  }
+  set budget {}
+  foreach name {inputs_clocked inputs_min_delay} {
+    if {![$reader eval [list info exists $name]]} {
+      interp delete $reader
+      error "$files set no $name"
+    }
+    lappend budget [$reader eval [list set $name]]
+  }
+  interp delete $reader
+  return $budget
+}
+
+# The earliest of a pin's rise and fall
+proc early_arrival {pin} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $time] && $time < 1e20} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# Start of the earliest path through a pin that a register launches: the
+# register's clock arrival and output arrival. Paths from ports give none.
+proc launch_of {pin} {
+  set paths [find_timing_paths -path_delay min -through $pin]
+  if {![llength $paths]} {
+    return ""
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  set output [early_arrival $start]
+  if {[get_property $start is_port]} {
+    return ""
+  }
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    if {[get_property $clock_pin is_register_clock]} {
+      return [list [get_property $clock_pin arrival_min_rise] $output]
+    }
+  }
+  return ""
+}
+
+set budget_lines {}
+if {[llength $blocks]} {
+  if {![info exists ::env(FLAT_BLOCK_SDC)] || $::env(FLAT_BLOCK_SDC) eq ""} {
+    error "FLAT_BLOCK_SDC names no constraints of the lower level"
+  }
+  lassign [block_budget $::env(FLAT_BLOCK_SDC)] patterns assumed
+
+  set clock_pins [all_registers -edge_triggered -clock_pins]
+  foreach block $blocks {
+    set sum   0.0
+    set count 0
+    foreach pin $clock_pins {
+      if {![string match $block/* [get_full_name $pin]] ||
+          [get_property [get_cells -of_objects $pin] is_memory]} {
+        continue
+      }
+      set time [get_property $pin arrival_min_rise]
+      if {[string is double -strict $time] && $time < 1e20} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "$block has no clocked register"
+    }
+    set reference [expr {$sum / $count}]
+
+    # Earliest arrival after the reference, and the shortest launch from a
+    # top register (its clock-to-output and the wire and buffers after it)
+    set earliest {}
+    set shortest {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $block/$pattern] {
+        set arrival [early_arrival $pin]
+        if {$arrival eq ""} {
+          continue
+        }
+        set figure [expr {$arrival - $reference}]
+        if {![llength $earliest] || $figure < [lindex $earliest 0]} {
+          set earliest [list $figure [get_full_name $pin]]
+        }
+        set launch [launch_of $pin]
+        if {![llength $launch]} {
+          continue
+        }
+        lassign $launch clock output
+        set delay [expr {$arrival - $clock}]
+        if {![llength $shortest] || $delay < [lindex $shortest 0]} {
+          set shortest [list $delay [expr {$output - $clock}] [expr {$arrival - $output}] [get_full_name $pin]]
+        }
+      }
+    }
+    if {![llength $earliest]} {
+      error "$block has no arrival at its clocked inputs [join $patterns {, }]"
+    }
+
+    lassign $earliest figure pin
+    set line [format "flat %-6s %-3s %-8s inputs %6.1f ps after the registers' mean clock (%.1f ps) at %s, assumed %s ps" \
+      $mode $corner $block $figure $reference $pin $assumed]
+    if {[llength $shortest]} {
+      append line [format ", shortest launch %.1f ps (clock-to-output %.1f, wire and buffers %.1f) at %s" {*}$shortest]
+    }
+    puts $line
+    lappend budget_lines $line
+    if {$figure < $assumed} {
+      puts [format "FAIL %s %s inputs: %s reaches %s %.1f ps after its registers' mean clock, under the %s ps that its constraints assume" \
+        $mode $corner $block $pin $figure $assumed]
+      set failed 1
+    }
+  }
+}
+
 set file [open $report a]
 puts $file "\nFigures per instance\n"
-puts $file [join $instance_lines \n]
+puts $file [join [concat $instance_lines $budget_lines] \n]
 close $file
 
 if {$failed} {

@@ -88,8 +88,9 @@ signoff-top-b0: eco-top eco-partition
 # The B0 top's netlist with the B0 partition's netlist and SPEF under each
 # of its four instances, timed with each mode's constraints and the B0
 # margins over them, one mode and corner a session. Every pin is held to
-# the B0 transition limit. Like the other own checks it reads the B0
-# layouts as they stand and rebuilds nothing.
+# the B0 transition limit, and each partition's inputs to the minimum input
+# delay that the B0 partition's constraints inherit from A0. Like the other
+# own checks it reads the B0 layouts as they stand and rebuilds nothing.
 FLAT_B0      := $(OWN)/flat_b0
 FLAT_B0_SLEW := 75
 
@@ -113,6 +114,7 @@ flat_b0_run = failed=0; \
       FLOW_DIR=$(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
       FLAT_SDC="constraints/lpm_top_$$mode.sdc constraints/lpm_top_b0.sdc" \
       FLAT_REPORT=$(1)/$${mode}_$$corner.rpt FLAT_MAX_SLEW=$(FLAT_B0_SLEW) \
+      FLAT_BLOCK_SDC="constraints/lpm_partition_$$mode.sdc constraints/lpm_partition_b0.sdc" \
       FLAT_VIEWS="$(FLAT_B0)/lpm_top $(2)" \
         $(LAYOUT) flow/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
       grep -h -e '^flat' -e '^FAIL' $$log | sed 's/^/lpm_top b0: /'; \
