@@ -37,6 +37,8 @@ P9     partition  GDS, views                   +46.4    0         +8.6      0   
 P10    partition  GDS, views                   +29.6    0         +9.4      0         0      3,095       `partition_route.rst`_
 P11    partition  GDS, views                   +45.5    0         +9.1      0         0      3,107       `top_port_buffers.rst`_
 P11B0  partition  B0 ECO, GDS, sign-off        +53.6    0         +6.1      --        0      3,108       `partition_b0.rst`_
+P12    partition  GDS, views                   +31.0    0         +11.1     --        0      3,085       `partition_input_delay.rst`_
+P12B0  partition  B0 ECO, GDS, views           +31.0    0         +6.1      --        0      3,085       `partition_input_delay.rst`_
 T1     top        placement, repair            -39.8    -224.8    +0.8      --        --     --          `top_ports_resets.rst`_
 T2     top        placement, repair            +41.0    0         +1.1      --        --     --          `top_ports_resets.rst`_
 T3     top        placement, repair            +46.7    0         +0.8      0.100     --     8,612       `top_ports_resets.rst`_
@@ -63,6 +65,8 @@ T23    top        GDS                          +36.8    0         +12.1     14  
 T24    top        GDS, sign-off                +27.6    0         +6.3      2         0      9,166       `top_cells.rst`_
 T24B0  top        B0 ECO, GDS, sign-off        +27.7    0         +5.1      --        0      9,172       `top_b0.rst`_
 T24B0b top        B0 ECO, GDS, sign-off        +27.6    0         +5.1      --        0      9,173       `top_b0.rst`_
+T25    top        GDS                          +19.8    0         -11.1     --        0      9,111       `partition_input_delay.rst`_
+T25B0  top        B0 ECO, GDS                  +19.8    0         +5.2      --        0      9,117       `partition_input_delay.rst`_
 =====  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -87,7 +91,10 @@ T24 and their B0 are recorded in ``signoff_t24.rst`` (commit bc6c453) and
 ``signoff_f98eb1e.rst`` (commit f98eb1e), which rebuilt the
 same four layouts, and ``signoff_d743251.rst`` (commit d743251, release
 1.0), which rebuilt P11, T24, P11B0 and T24B0b.
-P11, T24, P11B0 and T24B0b are the current layouts.  A dash marks a figure that
+P12 takes the partition's minimum input delay of 15 ps, and T25 is the top
+on P12's views.  P12B0 and T25B0 are their B0 ECOs.  Their timing is the
+layout tool's, and T25 misses hold at the update port.
+P11, T24, P11B0 and T24B0b are the current signed-off layouts.  A dash marks a figure that
 the run's reports did not keep, or that the run did not reach.
 
 The SRAM stages of P11 and T24 had the worst setup slacks below at SS.  The
@@ -116,6 +123,7 @@ scratch (top)                   +83.4     +44.0
 .. _partition_b0.rst: partition_b0.rst
 .. _top_cells.rst: top_cells.rst
 .. _top_b0.rst: top_b0.rst
+.. _partition_input_delay.rst: partition_input_delay.rst
 
 The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup
