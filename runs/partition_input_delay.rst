@@ -61,6 +61,11 @@ top of the input delay.  The rest of the buffers pad ends that already meet
 the margin.  No delay that the derivation supports brings the count to
 600.
 
+The top rebuilt on the last trial's views passed flat A0 hold in both modes,
+with +4.6 ps inside each partition and +1.9 ps at the top's own ends at FF,
+and +16.7 and +3.4 ps at SS.  That top's own final timing read -1.1 ps of
+hold at FF.  Its B0 was not made.
+
 4 Result
 ========
 
@@ -115,7 +120,7 @@ update port over the wide M7 wire to its flop.
 5 Unchecked
 ===========
 
-The cause of T25's hold miss at the update port is not diagnosed.  The trials'
-flat timing was not run, and the last trial's partition alone keeps only
-4.6 ps of hold at FF.  The top's datapath registers have not yet become
+The cause of T25's hold miss at the update port is not diagnosed.  Flat
+timing was run for the last trial only, whose partition alone keeps 4.6 ps
+of hold at FF.  The top's datapath registers have not yet become
 scan flops, so the figures must be derived again on that layout.
