@@ -68,15 +68,10 @@ detailed_placement
 # flat with the top.
 estimate_parasitics -placement
 repair_timing -setup
-if {$level eq "lpm_top"} {
-  # Padding the ends that already met hold took 1,470 buffers at the top,
-  # most of them between a scan mux and its flop. Setup is repaired once
-  # more for the few that go in now.
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10 {*}$layout_options(top_hold)
-  repair_timing -setup
-} else {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-}
+# Only the ends that miss the margin get a buffer, and setup is repaired
+# once more for the few that go in on a near-critical path.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 {*}$layout_options(hold)
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

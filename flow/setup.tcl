@@ -94,7 +94,7 @@ set clock_layers  M4-$top_layer
 array set layout_options {
   cts        {}
   net_layers {}
-  top_hold   {}
+  hold       {}
 }
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
