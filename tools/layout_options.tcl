@@ -19,7 +19,7 @@ set layout_options(eco_hold) {-hold_missed_only}
 # no such command.
 set layout_options(net_layers) {set_net_routing -layers}
 
-# Hold repair at the top: as for B0, only the ends that miss the margin get
-# a buffer. The partition keeps its padding, since its hold reads 4 to 6 ps
-# worse once it is timed flat in the top.
-set layout_options(top_hold) {-hold_missed_only}
+# Hold repair of both levels: as for B0, only the ends that miss the margin
+# get a buffer. Padding the ends that already met it took 1,470 buffers at
+# the top and about 400 in each partition.
+set layout_options(hold) {-hold_missed_only}
