@@ -133,7 +133,13 @@ $(2)/9_route.sha: $(2)/8_groute.odb flow/route_detail.tcl $$($(1)_inputs) FORCE
 $(2)/9_route.odb: $(2)/9_route.sha
 	$$($(1)_env) $$(LAYOUT) flow/route_detail.tcl > $(2)/logs/9_route.log 2>&1
 
-$(2)/10_fill.sha: $(2)/9_route.odb flow/fill.tcl $$($(1)_inputs) FORCE
+# The routed stage's parasitics, for the last hold repair in the fill stage
+$(2)/9_extract.sha: $(2)/9_route.odb flow/extract.tcl $$($(1)_inputs) FORCE
+	$$(stamp)
+$(2)/9_route.spef: $(2)/9_extract.sha
+	$$($(1)_env) $$(LAYOUT) flow/extract.tcl > $(2)/logs/9_extract.log 2>&1
+
+$(2)/10_fill.sha: $(2)/9_route.odb $(2)/9_route.spef flow/fill.tcl $$($(1)_inputs) FORCE
 	$$(stamp)
 $(2)/10_fill.odb: $(2)/10_fill.sha
 	$$($(1)_env) $$(LAYOUT) flow/fill.tcl > $(2)/logs/10_fill.log 2>&1
