@@ -233,7 +233,14 @@ tapcell \
 create_ndr -name wide_m7 -width {M7 0.16}
 set wide_rule [$block findNonDefaultRule wide_m7]
 
-set data_driver  [$db findMaster BUFx12f_ASAP7_75t_R]
+# An extraction that takes the wide wire at the layer's minimum width, as
+# the sign-off command's does, read up to 75.8 ps at SS at the far end of a
+# data wire driven by an RVT BUFx12f, against the 75 ps that these wires
+# keep in A0. The wire's own RC sets most of that, so the strongest buffer,
+# on SLVT, drives each data wire: 68.9 ps at most on that reading. pclk's
+# wire belongs to its clock tree and keeps the tree's LVT root buffer,
+# whose far end reads 53.1 ps there.
+set data_driver  [$db findMaster BUFx24_ASAP7_75t_SL]
 set data_end     [$db findMaster BUFx6f_ASAP7_75t_R]
 set clock_driver [$db findMaster BUFx12f_ASAP7_75t_L]
 set clock_end    [$db findMaster BUFx6f_ASAP7_75t_L]
