@@ -96,42 +96,6 @@ foreach net [$block getNets] {
 puts "clock nets held: $clock_nets"
 
 # ----------------------------------------------------------------------------
-# Drivers of the wide M7 wires
-# ----------------------------------------------------------------------------
-
-# Each wire over the partitions (port_wire_*_long, 172 um on M7 under the
-# rule wide_m7) is driven by a buffer of the A0 floorplan. Where an
-# extraction takes these wires at the layer's minimum width, as the
-# sign-off command's does, their far ends read up to 75.8 ps at SS against
-# the 75 ps limit; the flow's extraction reads them at 59 ps. Each driver
-# takes the SLVT cell of its size, which has the same footprint and pins:
-# it keeps its place and its wires, and the far ends read at most 71 ps on
-# the minimum-width reading. The wire of pclk belongs to the frozen clock
-# tree and keeps its driver.
-set vt_swapped [dict create]
-foreach net [$block getNets] {
-  if {![string match port_wire_*_long [$net getName]] || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set fast [[$inst getMaster] getName]
-    if {[regsub {_(R|L)$} $fast {_SL} fast]} {
-      # The floorplan holds the port buffers as dont_touch, and they stay so.
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      replace_cell [get_cells [$inst getName]] $fast
-      $inst setDoNotTouch $held
-      dict set vt_swapped [$inst getName] $fast
-    }
-  }
-}
-puts "wide-wire drivers swapped to SLVT: [dict size $vt_swapped]"
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -144,6 +108,12 @@ global_route -start_incremental
 # timing the partition flat in the top. The buffer cap of 1% keeps the
 # change well inside its 3% share.
 repair_design -slew_margin 5
+
+# A slew buffer can land on a long path with little setup slack to spare:
+# on one A0 top three of them took 60 ps from a partition's read data to
+# its capture flop and left it 20 ps short at SS. Setup is repaired before
+# hold, which then keeps it.
+repair_timing -setup
 
 # The team's layout tool also pads ends that already meet the margin (257
 # buffers here), which its own option in the tool layer turns off.
@@ -223,16 +193,8 @@ dict for {name entry} $base_cells {
 
 # The wires of every net on a touched cell are taken away, so that the
 # router draws them anew from the updated guides.
-# A driver that only took its SLVT cell above keeps its wires, since its
-# pins lie where they were.
 set rerouted [dict create]
 foreach inst $changed_here {
-  set name [$inst getName]
-  if {[dict exists $vt_swapped $name] &&
-      [dict get $vt_swapped $name] eq [[$inst getMaster] getName] &&
-      [lindex [dict get $start_cells $name] 1] eq [$inst getLocation]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
