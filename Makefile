@@ -447,16 +447,16 @@ clean:
 
 # What the requirements ask beside the sign-off command: a shift through
 # every scan chain, no unknown control output after the resets, flat timing
-# across the levels, the slew on the clock trees, and each level's cell
-# shares, outline and channels. Each check reads the latest database of its
-# level as it stands and rebuilds nothing, so make signoff builds every
-# level first.
+# across the levels, the slew on the clock trees, each level's cell shares
+# in both revisions, and its outline and channels. Each check reads the
+# latest database of its level (B0's ECO stage for B0) as it stands and
+# rebuilds nothing, so make signoff builds every level first.
 OWN         := $(BUILD)/own
 OWN_MODES   := func shift
 OWN_CORNERS := ss ff
 OWN_SEED    := 1
 OWN_CHECKS  := scan-partition scan-top reset flat flat-b0 slew-partition slew-top \
-               shares-partition shares-top channels-top
+               shares-partition shares-top shares-partition-b0 shares-top-b0 channels-top
 
 # Clock slew is read at every corner of sign-off, TT included, and the
 # views list the parasitics of each.
@@ -609,21 +609,30 @@ own-slew-partition: own-views-partition
 own-slew-top: own-views-top
 	$(call own_slew,lpm_top)
 
-# $(call own_shares,LEVEL,DIR)
+# $(call own_shares,NAME,LEVEL,DATABASE)
 define own_shares
 	@mkdir -p $(OWN)/$(1)
 	@log=$(OWN)/$(1)/shares.log; \
-	$($(1)_env) CHECK_DB=$(call latest_db,$(2)) $(LAYOUT) flow/check_shares.tcl > $$log 2>&1; \
+	$($(2)_env) CHECK_DB=$(3) $(LAYOUT) flow/check_shares.tcl > $$log 2>&1; \
 	status=$$?; \
 	grep -h -v -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' $$log | sed 's/^/$(1): /'; \
 	exit $$status
 endef
 
 own-shares-partition:
-	$(call own_shares,lpm_partition,$(PARTITION))
+	$(call own_shares,lpm_partition,lpm_partition,$(call latest_db,$(PARTITION)))
 
 own-shares-top:
-	$(call own_shares,lpm_top,$(TOP))
+	$(call own_shares,lpm_top,lpm_top,$(call latest_db,$(TOP)))
+
+# B0 is judged on its ECO stage, the database that its GDS and sign-off
+# read. It has no placement of its own, so its utilization at the start is
+# A0's, read from the A0 folder that the level's settings name.
+own-shares-partition-b0:
+	$(call own_shares,lpm_partition_b0,lpm_partition,$(PARTITION_B0)/11_eco.odb)
+
+own-shares-top-b0:
+	$(call own_shares,lpm_top_b0,lpm_top,$(TOP_B0)/11_eco.odb)
 
 own-channels-top: check-placed-top
 
@@ -633,7 +642,7 @@ own-checks:
 	rm -f $(OWN)/results.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check; then result=PASS; else result=FAIL; fi; \
-	  printf '%-18s %s\n' $$check $$result >> $(OWN)/results.txt; \
+	  printf '%-20s %s\n' $$check $$result >> $(OWN)/results.txt; \
 	done; \
 	echo; \
 	cat $(OWN)/results.txt; \

@@ -12,6 +12,11 @@ set flow_dir $::env(FLOW_DIR)
 set database  $::env(CHECK_DB)
 set start_def $flow_dir/$utilization_stage.def
 
+if {![file isfile $database]} {
+  puts "FAIL database: no $database"
+  puts "check_shares: FAIL, 1 failures"
+  exit 1
+}
 read_db $database
 set db    [ord::get_db]
 set block [ord::get_db_block]
