@@ -187,6 +187,28 @@ $(TOP_ABSTRACT_FILES) $(PARTITION_ABSTRACT)/lpm_partition_tt.lib &: $(PARTITION_
 	done
 
 # ----------------------------------------------------------------------------
+# Top abstract
+# ----------------------------------------------------------------------------
+
+# The chip places the top as one block, so the top gets the same views as
+# the partition, written by the same script. Its timing views hold the
+# top's own paths, with the partitions timed by their own views.
+TOP_VIEWS       := $(TOP)/abstract/lpm_top.lef $(foreach corner,ss tt ff,$(TOP)/abstract/lpm_top_$(corner).lib)
+PARTITION_VIEWS := $(TOP_ABSTRACT_FILES) $(PARTITION_ABSTRACT)/lpm_partition_tt.lib
+
+$(TOP)/abstract.sha: $(TOP)/10_fill.odb $(TOP)/final/lpm_top.spef $(PARTITION_VIEWS) \
+                     flow/abstract.tcl constraints/lpm_top_func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(TOP_VIEWS) &: $(TOP)/abstract.sha
+	@mkdir -p $(TOP)/abstract
+	$(lpm_top_env) ABSTRACT_CORNER=lef $(LAYOUT) flow/abstract.tcl > $(TOP)/logs/13_views_lef.log 2>&1
+	for corner in ss tt ff; do \
+	  $(lpm_top_env) ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
+	    > $(TOP)/logs/13_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Level targets
 # ----------------------------------------------------------------------------
 
@@ -218,11 +240,12 @@ route-top:     $(TOP)/9_route.odb
 fill-top:      $(TOP)/10_fill.odb
 final-top:     $(TOP)/final/lpm_top.v
 gds-top:       $(TOP)/final/lpm_top.gds
+views-top:     $(TOP_VIEWS)
 
 partition: gds-partition final-partition views-partition
 top: gds-top final-top
 
-.PHONY: $(addsuffix -partition,synth $(STAGES) views) $(addsuffix -top,synth $(STAGES))
+.PHONY: $(addsuffix -partition,synth $(STAGES) views) $(addsuffix -top,synth $(STAGES) views)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -47,7 +47,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's own views are written without drivers, since the chip's cells
+# drive the top's pins.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

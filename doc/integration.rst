@@ -214,8 +214,11 @@ Level                       Static drop                       Power
 ``lpm_top`` (T24)           0.69% on VDD, 0.73% on VSS        431.31 mW
 ==========================  ================================  ================
 
-6 Partition abstract
-====================
+6 Abstract views
+================
+
+6.1 Partition
+-------------
 
 The netlist of ``lpm_top`` instantiates ``lpm_partition`` four times as a
 hard block.  A tool that reads the top's netlist without the partition's
@@ -247,6 +250,42 @@ do not contain the reset bypass inside the partition, and shift-mode paths
 from the reset through a partition are timed only flat.  Flat timing reads
 the top's netlist and SPEF with the partition's netlist and SPEF under each
 of ``u_part0`` to ``u_part3``.
+
+6.2 Top
+-------
+
+The chip places ``lpm_top`` as one block, and its floorplan and timing need
+the top's own abstract.  The LEF gives a block (``CLASS BLOCK``) of 730.458
+x 365.31 um with the 276 signal pins of section 2 on M5 and M7, the
+``VDD`` and ``VSS`` straps of section 5 as M7 pins, and blockages on M1 to
+M7 over the whole block.  The files are listed in the following table.
+
+==========================  =======  =======  ===========  ===============================
+File                        Corner   Voltage  Temperature  Use
+==========================  =======  =======  ===========  ===============================
+``lpm_top.lef``             --       --       --           floorplan, pins, routing
+                                                           blockages
+``lpm_top_ss.lib``          SS       0.63 V   100 C        setup and hold at the chip
+``lpm_top_tt.lib``          TT       0.70 V   25 C         typical timing
+``lpm_top_ff.lib``          FF       0.77 V   0 C          hold at the chip
+==========================  =======  =======  ===========  ===============================
+
+The views are written like the partition's, each corner in a session of its
+own, from the routed top and its extracted parasitics, with the top's
+functional constraints read without their driving cells.  They hold the
+top's own paths from input ports to registers and from registers to output
+ports.  The partitions inside are timed by their own views, so a path that
+leaves through a partition's pin, such as a scan chain, carries that view's
+figures.  The clocks are propagated through the routed tree, and each clock
+pin has clock tree path arcs, so the clock-to-output arcs hold the top's
+insertion delay of section 3.  The chip's timer must therefore propagate
+its clocks into the block, as for the partition.  Over the tables' clock
+slews and loads, ``upd_ready`` follows ``clk`` by 672 to 899 ps at SS and
+388 to 488 ps at FF, and ``apb_ready`` follows ``pclk`` by 504 to 743 ps
+and 277 to 381 ps (A0).  ``test_mode`` is held low,
+so ``rst_n`` and ``presetn`` have only their setup arcs to the reset
+synchronizers.  The views of B0 are written from the B0 top, with the B0
+partition's views in its instances.
 
 7 Scan and test modes
 =====================
@@ -332,6 +371,8 @@ table.
 Folder               A0                                    B0
 ===================  ====================================  ====================================
 ``lpm_top/``         ``lpm_top.gds``, ``.v``, ``.spef``,   as A0, and ``lpm_top_b0.sdc``
+                     ``lpm_top.lef``, ``lpm_top_ss.lib``,
+                     ``_tt``, ``_ff``,
                      ``lpm_top_func.sdc``,
                      ``lpm_top_shift.sdc``
 ``lpm_partition/``   ``lpm_partition.gds``, ``.v``,        as A0, and ``lpm_partition_b0.sdc``
@@ -373,6 +414,9 @@ The following items were not checked, or stand open.
 * Only the func and shift modes are constrained.  Capture with
   ``test_mode`` high and ``scan_en`` low has no constraints of its own and
   was not timed.
-* No LEF or Liberty view of ``lpm_top`` itself is written.  The chip
-  derives its abstract of the top from the GDS or the netlist and SPEF.
-* The partition's Liberty views hold ``test_mode`` low (section 6).
+* The top's Liberty views rest on the partition's views and on the SRAMs'
+  typical-only models, so their figures are estimates.  They leave out the
+  exceptions that end inside the top (the bounds of ``rst_n`` and
+  ``presetn`` to their synchronizers), so the setup arcs of the two resets
+  are plain clocked checks, which can be tighter than the constraints.
+* The partition's Liberty views hold ``test_mode`` low (section 6.1).

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition LEF and timing views of the routed layout
+# abstract.tcl : LEF and timing views of a routed level
 # ============================================================================
 
 # ABSTRACT_CORNER is lef for the physical view, or the one corner of this
@@ -23,24 +23,26 @@ file mkdir $abstract_dir
 
 if {$view eq "lef"} {
   read_db $flow_dir/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/lpm_partition.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 } else {
-  # The top's drivers sit on the other side of the pins, so the view is
-  # written without the driving cells of the stand-alone constraints. The
-  # clocks are propagated through the routed tree, so the view carries the
-  # partition's insertion delay. Scan enable stays free, so the scan pins
-  # keep their checks for the top's shift mode; test mode stays held off,
-  # or the reset port would reach every reset pin through the bypass.
+  # The cells that drive a level's pins stand outside it (the top's for the
+  # partition, the chip's for the top), so the view is written without the
+  # driving cells of the stand-alone constraints. The clocks are propagated
+  # through the routed tree, so the view carries the level's insertion
+  # delay. Scan enable stays free, so the scan pins keep their checks for
+  # shift mode; test mode stays held off, or the reset port would reach
+  # every reset pin through the bypass. At the top the partitions are timed
+  # by their own views, which setup.tcl reads.
   set ::abstract_view 1
   set ::clock_tree_built 1
   open_stage $stage
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
-  read_spef $flow_dir/final/lpm_partition.spef
+  read_spef $flow_dir/final/$level.spef
 
   write_timing_model \
     -scene        $view \
-    -library_name lpm_partition_$view \
-    -cell_name    lpm_partition \
-    $abstract_dir/lpm_partition_$view.lib
+    -library_name ${level}_$view \
+    -cell_name    $level \
+    $abstract_dir/${level}_$view.lib
 }

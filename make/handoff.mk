@@ -35,12 +35,13 @@ handoff_level = \
   $(foreach view,$(5), \
     $(eval $(call handoff_copy,$(1),$(2),$(view))))
 
-handoff_views = $(1)/lpm_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/lpm_partition_$(corner).lib)
+# $(call handoff_views,DIR,LEVEL): the level's LEF and Liberty views in DIR
+handoff_views = $(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)
 
-$(call handoff_level,a0,lpm_partition,$(PARTITION),func shift,$(call handoff_views,$(PARTITION_ABSTRACT)))
-$(call handoff_level,a0,lpm_top,$(TOP),func shift,)
-$(call handoff_level,b0,lpm_partition,$(PARTITION_B0),func shift b0,$(call handoff_views,$(PARTITION_B0)/abstract))
-$(call handoff_level,b0,lpm_top,$(TOP_B0),func shift b0,)
+$(call handoff_level,a0,lpm_partition,$(PARTITION),func shift,$(call handoff_views,$(PARTITION_ABSTRACT),lpm_partition))
+$(call handoff_level,a0,lpm_top,$(TOP),func shift,$(call handoff_views,$(TOP)/abstract,lpm_top))
+$(call handoff_level,b0,lpm_partition,$(PARTITION_B0),func shift b0,$(call handoff_views,$(PARTITION_B0)/abstract,lpm_partition))
+$(call handoff_level,b0,lpm_top,$(TOP_B0),func shift b0,$(call handoff_views,$(TOP_B0)/abstract,lpm_top))
 
 # ----------------------------------------------------------------------------
 # Manifests

@@ -69,7 +69,26 @@ $(TOP_B0)/final/lpm_top.gds: $(TOP_B0)/gds.sha
 	$(call gds_merge,$(TOP_B0)/11_eco.def,$@,$(TOP_B0_BLOCK_LEF),$(TOP_B0_BLOCK_GDS)) \
 	  > $(TOP_B0)/logs/12_gds.log 2>&1
 
+# The B0 top's LEF and one timing view per corner, each corner in a
+# session of its own, with the B0 partition's views in its instances.
+TOP_B0_VIEWS := $(TOP_B0)/abstract/lpm_top.lef \
+                $(foreach corner,ss tt ff,$(TOP_B0)/abstract/lpm_top_$(corner).lib)
+
+$(TOP_B0)/abstract.sha: $(TOP_B0)/11_eco.odb $(TOP_B0)/final/lpm_top.spef \
+                        flow/abstract.tcl $(TOP_B0_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_B0_VIEWS) &: $(TOP_B0)/abstract.sha
+	@mkdir -p $(TOP_B0)/abstract
+	$(lpm_top_b0_env) ABSTRACT_STAGE=11_eco ABSTRACT_CORNER=lef $(LAYOUT) flow/abstract.tcl \
+	  > $(TOP_B0)/logs/13_views_lef.log 2>&1
+	for corner in ss tt ff; do \
+	  $(lpm_top_b0_env) ABSTRACT_STAGE=11_eco ABSTRACT_CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
+	    > $(TOP_B0)/logs/13_views_$$corner.log 2>&1 || exit 1; \
+	done
+
 eco-top: $(TOP_B0)/final/lpm_top.v $(TOP_B0)/final/lpm_top.gds
+views-top-b0: $(TOP_B0_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -79,7 +98,7 @@ eco-top: $(TOP_B0)/final/lpm_top.v $(TOP_B0)/final/lpm_top.gds
 signoff-top-b0: eco-top eco-partition
 	signoff run signoff/lpm_top_b0.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0)/lpm_top_b0
 
-.PHONY: eco-top signoff-top-b0
+.PHONY: eco-top views-top-b0 signoff-top-b0
 
 # ----------------------------------------------------------------------------
 # Flat timing of B0
