@@ -89,10 +89,10 @@ name.
 Each of these nets that the logic reads or drives runs from a fixed buffer
 in a strip of four rows along the north core edge, straight over a middle
 partition on M7 at 0.16 um, to a fixed buffer in the band below the
-partitions.  M7 over the top belongs to the top, and the chip sees at each
-of these pins one BUFx12f or BUFx6f input or output.  The
-channels between the partitions and the margins at the ends of their row
-hold wires only.
+partitions.  M7 over the top belongs to the top.  The chip drives one
+BUFx24 at each of these inputs (a BUFx12f at ``pclk``), and a BUFx6f drives
+each of these outputs.  The channels between the partitions and the margins
+at the ends of their row hold wires only.
 
 Eight inputs are not read by the logic: ``apb_addr[1:0]`` (byte address bits)
 and ``upd_data[55:50]`` (unused command bits).  They may be tied off or driven
@@ -339,8 +339,8 @@ partition build                    ``make all``                ``make eco-partit
 top build                          ``make all``                ``make eco-top``
 partition cells touched            --                          21 of 22,079 (0.10%)
 top cells touched                  --                          300 of 66,810 (0.45%)
-drivers of the wide M7 wires       BUFx12f, RVT                BUFx12f, SLVT (pclk's wire:
-                                                               as A0)
+drivers of the wide M7 wires       BUFx24, SLVT (pclk's wire:  as A0
+                                   BUFx12f, LVT)
 partition LEF                      --                          equal to A0's, byte for
                                                                byte
 =================================  ==========================  ==========================
@@ -351,11 +351,10 @@ mode's constraints.  The partition's ECO repaired slew to 5% inside the
 limit and hold to 5 ps beyond the uncertainty, with the clock nets and their
 drivers held, and its sign-off found no change of logic, ports, clock tree,
 pins, pin order or outline against A0 (run record Partition revision B0, on
-P11).  The top's ECO does the same on the routed A0 top, and first gives each
-driver of a signal wire over the middle partitions the SLVT cell of its size,
-with the same footprint and pins, so that the wires' far ends stay under
-75 ps also where an extraction takes the 0.16 um M7 wires at minimum width
-(run record Top revision B0, section 1.1).
+P11).  The top's ECO does the same on the routed A0 top, and repairs setup
+between its slew and hold repairs.  The wide M7 wires over the middle
+partitions keep their A0 drivers, whose far ends stay under 75 ps also
+where an extraction takes the 0.16 um wires at minimum width.
 
 9 Hand-off views
 ================
@@ -395,12 +394,12 @@ in every GDS, and the chip's GDS merge must fill them.
 The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
-  clean checkout of commit d743251, release 1.0.  In A0 the far end of
-  ``upd_ready``'s wide M7 wire reads 75.8 ps at SS where an extraction
-  takes the 0.16 um wire at minimum width, as the sign-off command's does;
-  this meets A0's limit of 100 ps, and the 75 ps that the Hornblende-LPM
-  specification (section 6.2) gives these wires in A0 holds only on the
-  flow's extraction (59.1 ps).  B0 meets 75 ps on both readings.
+  clean checkout of commit d743251, release 1.0.  Since then the wide M7
+  data wires have SLVT BUFx24 drivers in A0.  On the sign-off command's
+  parasitics of the rebuilt A0 top, which take the 0.16 um wires at
+  minimum width, their far ends read 68.9 ps at most at SS, and that of
+  ``pclk`` 53.1 ps, against the 75 ps of the Hornblende-LPM specification
+  (section 6.2).  The rebuilt levels have not had a whole sign-off run.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.
