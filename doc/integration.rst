@@ -89,10 +89,10 @@ name.
 Each of these nets that the logic reads or drives runs from a fixed buffer
 in a strip of four rows along the north core edge, straight over a middle
 partition on M7 at 0.16 um, to a fixed buffer in the band below the
-partitions.  M7 over the top belongs to the top, and the chip sees at each
-of these pins one BUFx12f or BUFx6f input or output.  The
-channels between the partitions and the margins at the ends of their row
-hold wires only.
+partitions.  M7 over the top belongs to the top.  The chip drives one
+BUFx24 at each of these inputs (a BUFx12f at ``pclk``), and a BUFx6f drives
+each of these outputs.  The channels between the partitions and the margins
+at the ends of their row hold wires only.
 
 Eight inputs are not read by the logic: ``apb_addr[1:0]`` (byte address bits)
 and ``upd_data[55:50]`` (unused command bits).  They may be tied off or driven
@@ -214,8 +214,11 @@ Level                       Static drop                       Power
 ``lpm_top`` (T24)           0.69% on VDD, 0.73% on VSS        431.31 mW
 ==========================  ================================  ================
 
-6 Partition abstract
-====================
+6 Abstract views
+================
+
+6.1 Partition
+-------------
 
 The netlist of ``lpm_top`` instantiates ``lpm_partition`` four times as a
 hard block.  A tool that reads the top's netlist without the partition's
@@ -247,6 +250,42 @@ do not contain the reset bypass inside the partition, and shift-mode paths
 from the reset through a partition are timed only flat.  Flat timing reads
 the top's netlist and SPEF with the partition's netlist and SPEF under each
 of ``u_part0`` to ``u_part3``.
+
+6.2 Top
+-------
+
+The chip places ``lpm_top`` as one block, and its floorplan and timing need
+the top's own abstract.  The LEF gives a block (``CLASS BLOCK``) of 730.458
+x 365.31 um with the 276 signal pins of section 2 on M5 and M7, the
+``VDD`` and ``VSS`` straps of section 5 as M7 pins, and blockages on M1 to
+M7 over the whole block.  The files are listed in the following table.
+
+==========================  =======  =======  ===========  ===============================
+File                        Corner   Voltage  Temperature  Use
+==========================  =======  =======  ===========  ===============================
+``lpm_top.lef``             --       --       --           floorplan, pins, routing
+                                                           blockages
+``lpm_top_ss.lib``          SS       0.63 V   100 C        setup and hold at the chip
+``lpm_top_tt.lib``          TT       0.70 V   25 C         typical timing
+``lpm_top_ff.lib``          FF       0.77 V   0 C          hold at the chip
+==========================  =======  =======  ===========  ===============================
+
+The views are written like the partition's, each corner in a session of its
+own, from the routed top and its extracted parasitics, with the top's
+functional constraints read without their driving cells.  They hold the
+top's own paths from input ports to registers and from registers to output
+ports.  The partitions inside are timed by their own views, so a path that
+leaves through a partition's pin, such as a scan chain, carries that view's
+figures.  The clocks are propagated through the routed tree, and each clock
+pin has clock tree path arcs, so the clock-to-output arcs hold the top's
+insertion delay of section 3.  The chip's timer must therefore propagate
+its clocks into the block, as for the partition.  Over the tables' clock
+slews and loads, ``upd_ready`` follows ``clk`` by 672 to 899 ps at SS and
+388 to 488 ps at FF, and ``apb_ready`` follows ``pclk`` by 504 to 743 ps
+and 277 to 381 ps (A0).  ``test_mode`` is held low,
+so ``rst_n`` and ``presetn`` have only their setup arcs to the reset
+synchronizers.  The views of B0 are written from the B0 top, with the B0
+partition's views in its instances.
 
 7 Scan and test modes
 =====================
@@ -300,8 +339,8 @@ partition build                    ``make all``                ``make eco-partit
 top build                          ``make all``                ``make eco-top``
 partition cells touched            --                          21 of 22,079 (0.10%)
 top cells touched                  --                          300 of 66,810 (0.45%)
-drivers of the wide M7 wires       BUFx12f, RVT                BUFx12f, SLVT (pclk's wire:
-                                                               as A0)
+drivers of the wide M7 wires       BUFx24, SLVT (pclk's wire:  as A0
+                                   BUFx12f, LVT)
 partition LEF                      --                          equal to A0's, byte for
                                                                byte
 =================================  ==========================  ==========================
@@ -312,11 +351,10 @@ mode's constraints.  The partition's ECO repaired slew to 5% inside the
 limit and hold to 5 ps beyond the uncertainty, with the clock nets and their
 drivers held, and its sign-off found no change of logic, ports, clock tree,
 pins, pin order or outline against A0 (run record Partition revision B0, on
-P11).  The top's ECO does the same on the routed A0 top, and first gives each
-driver of a signal wire over the middle partitions the SLVT cell of its size,
-with the same footprint and pins, so that the wires' far ends stay under
-75 ps also where an extraction takes the 0.16 um M7 wires at minimum width
-(run record Top revision B0, section 1.1).
+P11).  The top's ECO does the same on the routed A0 top, and repairs setup
+between its slew and hold repairs.  The wide M7 wires over the middle
+partitions keep their A0 drivers, whose far ends stay under 75 ps also
+where an extraction takes the 0.16 um wires at minimum width.
 
 9 Hand-off views
 ================
@@ -332,6 +370,8 @@ table.
 Folder               A0                                    B0
 ===================  ====================================  ====================================
 ``lpm_top/``         ``lpm_top.gds``, ``.v``, ``.spef``,   as A0, and ``lpm_top_b0.sdc``
+                     ``lpm_top.lef``, ``lpm_top_ss.lib``,
+                     ``_tt``, ``_ff``,
                      ``lpm_top_func.sdc``,
                      ``lpm_top_shift.sdc``
 ``lpm_partition/``   ``lpm_partition.gds``, ``.v``,        as A0, and ``lpm_partition_b0.sdc``
@@ -354,12 +394,12 @@ in every GDS, and the chip's GDS merge must fill them.
 The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
-  clean checkout of commit d743251, release 1.0.  In A0 the far end of
-  ``upd_ready``'s wide M7 wire reads 75.8 ps at SS where an extraction
-  takes the 0.16 um wire at minimum width, as the sign-off command's does;
-  this meets A0's limit of 100 ps, and the 75 ps that the Hornblende-LPM
-  specification (section 6.2) gives these wires in A0 holds only on the
-  flow's extraction (59.1 ps).  B0 meets 75 ps on both readings.
+  clean checkout of commit d743251, release 1.0.  Since then the wide M7
+  data wires have SLVT BUFx24 drivers in A0.  On the sign-off command's
+  parasitics of the rebuilt A0 top, which take the 0.16 um wires at
+  minimum width, their far ends read 68.9 ps at most at SS, and that of
+  ``pclk`` 53.1 ps, against the 75 ps of the Hornblende-LPM specification
+  (section 6.2).  The rebuilt levels have not had a whole sign-off run.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.
@@ -373,6 +413,9 @@ The following items were not checked, or stand open.
 * Only the func and shift modes are constrained.  Capture with
   ``test_mode`` high and ``scan_en`` low has no constraints of its own and
   was not timed.
-* No LEF or Liberty view of ``lpm_top`` itself is written.  The chip
-  derives its abstract of the top from the GDS or the netlist and SPEF.
-* The partition's Liberty views hold ``test_mode`` low (section 6).
+* The top's Liberty views rest on the partition's views and on the SRAMs'
+  typical-only models, so their figures are estimates.  They leave out the
+  exceptions that end inside the top (the bounds of ``rst_n`` and
+  ``presetn`` to their synchronizers), so the setup arcs of the two resets
+  are plain clocked checks, which can be tighter than the constraints.
+* The partition's Liberty views hold ``test_mode`` low (section 6.1).
