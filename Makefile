@@ -269,6 +269,39 @@ runs/lpm_top.png: $(TOP)/10_fill.odb flow/picture.tcl
 pictures: runs/lpm_partition.png runs/lpm_top.png
 
 # ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+# Cells of a level by origin and RTL unit on its filled layout. The names of
+# the scan, placement and stitch stages come first, so that a buffer counts
+# under placement or setup repair by the first stage that holds it.
+CELLS_EARLY := 3_scan 4_gplace 5_stitch
+
+# $(call report_cells,LEVEL,DIR)
+define report_cells
+	@mkdir -p $(2)/cells
+	@earlier=; \
+	for stage in $(CELLS_EARLY) 10_fill; do \
+	  $($(1)_env) CELLS_DB=$(2)/$$stage.odb CELLS_STAGE=$$stage CELLS_NAMES=$(2)/cells/$$stage.names \
+	    CELLS_EARLIER="$$earlier" CELLS_REPORT=$(2)/cells/$$stage.rpt \
+	    $(LAYOUT) flow/report_cells.tcl > $(2)/cells/$$stage.log 2>&1 || { tail -n 5 $(2)/cells/$$stage.log; exit 1; }; \
+	  earlier="$$earlier $$stage=$(2)/cells/$$stage.names"; \
+	done; \
+	grep '^report_cells' $(2)/cells/10_fill.log; \
+	echo "$(1): $(2)/cells/10_fill.rpt"
+endef
+
+report-cells-partition: $(PARTITION)/10_fill.odb
+	$(call report_cells,lpm_partition,$(PARTITION))
+
+report-cells-top: $(TOP)/10_fill.odb
+	$(call report_cells,lpm_top,$(TOP))
+
+report-cells: report-cells-partition report-cells-top
+
+.PHONY: report-cells report-cells-partition report-cells-top
+
+# ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
 
