@@ -728,15 +728,15 @@ four rows there.  Each of these nets that is read or driven runs on M7 at
 0.16 um straight over a partition, about 180 um, between a fixed buffer in
 the strip below its pin and a fixed buffer in the band's top rows, which
 serves the update flops and the APB bridge.  The wide wire has a fifth of the
-narrow wire's resistance, so no repeater is needed between the ends, and the
-transition at either end stays under 75 ps at SS in A0 on the flow's
-extraction (59.1 ps worst).  An extraction that takes these wires at the
-layer's minimum width, as the sign-off command's does, reads up to 75.8 ps
-in A0, which meets A0's 100 ps limit.  B0 can add no cell over a partition,
-so its ECO gives each driver of such a signal wire the SLVT cell of its
-size, with the same footprint and pins, which brings the far ends to 71 ps
-or less on that reading too; pclk's wire belongs to the frozen clock tree
-and keeps its driver.
+narrow wire's resistance, so no repeater is needed between the ends.  The
+transition at the far end must stay under 75 ps at SS already in A0, also
+on an extraction that takes these wires at the layer's minimum width, as
+the sign-off command's does.  On that reading a data wire driven by an RVT
+BUFx12f read 75.8 ps in release 1.0, and the wire's own RC sets most of it,
+so each data wire is driven by the strongest buffer, BUFx24 in SLVT.  The
+far end of a data wire then reads at most 68.9 ps on the sign-off
+command's parasitics.  ``pclk``'s wire belongs to its clock tree and keeps
+the tree's LVT BUFx12f root buffer, whose far end reads 53.1 ps there.
 
 6.3 Power
 ---------
@@ -812,9 +812,9 @@ four.  The A0 RTL and scripts stay unchanged, and the ECO has a separate
 sign-off configuration with the same limits.  A buffer that the repair adds
 on a long net can read over 75 ps once routed and extracted, so the top's
 ECO runs in passes, each from the last one's routed database and extracted
-parasitics, until no pin is over the limit (at most four).  Ahead of its
-repair, the top's ECO swaps the drivers of the wide M7 wires to SLVT
-(section 6.2).
+parasitics, until no pin is over the limit (at most four).  Between its
+slew and hold repairs the top's ECO repairs setup, since a slew buffer can
+land on a path with little setup slack left.
 
 8 Sizes
 =======
