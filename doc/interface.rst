@@ -305,42 +305,42 @@ low until the clear ends, 2,048 ``clk`` cycles after the release of
 completes without ``apb_slverr`` has taken effect in the engine.  Reads and
 the other writes are not held by the clear.
 
-========  ================  ====  =============================================
-Address   Name              Type  Fields
-========  ================  ====  =============================================
-0x000     ID                RO    0x4C504D01
-0x004     STATUS            RO    [0] ready (clear done), [1] busy,
-                                  [2] rebuilding,
-                                  [7:4] rebuild group, [9:8] last_result
-                                  (0 done, 1 rejected, 2 no match, 3 illegal)
-0x008     IRQ_STATUS        W1C   [0] ecc uncorrectable, [1] command
-                                  rejected, [2] rebuild abandoned
-0x00C     IRQ_ENABLE        RW    as IRQ_STATUS
-0x010     FENCE_COUNT       RO    fences completed
-0x014     INSERTS           RO    inserts completed
-0x018     REJECTS           RO    commands rejected
-0x01C     REBUILDS          RO    rebuild attempts started
-0x020     REBUILD_CYCLES    RO    cycles of the last rebuild
-0x024     LOOKUPS           RO    results given (wraps)
-0x040     ECC_INDEX_CORR    RO    corrected index reads
-0x044     ECC_INDEX_UNCORR  RO    uncorrectable index reads
-0x048     ECC_INDEX_ADDR    RO    last error address
-0x04C     ECC_INDEX_SYN     RO    last syndrome
-0x050     ECC_FILTER_*      RO    as 0x040 to 0x04C for filter entries
-0x060     ECC_LEAF_*        RO    as 0x040 to 0x04C for leaf words
-0x070     ECC_SCRATCH_*     RO    as 0x040 to 0x04C for rebuild cells
-0x080     ECC_INJECT        RW    [0] armed, [2:1] class (0 index, 1 filter,
-                                  2 leaf, 3 rebuild cell), [3] double
-0x100     GROUP_CTRL(g)     RW    [0] enable, [5:4] stride-1, [13:8] base,
-                                  at 0x100 + 0x20 g
-0x104     GROUP_SEED0_LO(g) RW    seed 0 [31:0]
-0x108     GROUP_SEED0_HI(g) RW    seed 0 [35:32] in [3:0]
-0x10C     GROUP_SEED1_LO(g) RW
-0x110     GROUP_SEED1_HI(g) RW
-0x114     GROUP_SEED2_LO(g) RW
-0x118     GROUP_SEED2_HI(g) RW
-0x11C     GROUP_ENTRIES(g)  RO    non-empty entries of the group
-========  ================  ====  =============================================
+========  =================  ====  =============================================
+Address   Name               Type  Fields
+========  =================  ====  =============================================
+0x000     ID                 RO    0x4C504D01
+0x004     STATUS             RO    [0] ready (clear done), [1] busy,
+                                   [2] rebuilding,
+                                   [7:4] rebuild group, [9:8] last_result
+                                   (0 done, 1 rejected, 2 no match, 3 illegal)
+0x008     IRQ_STATUS         W1C   [0] ecc uncorrectable, [1] command
+                                   rejected, [2] rebuild abandoned
+0x00C     IRQ_ENABLE         RW    as IRQ_STATUS
+0x010     FENCE_COUNT        RO    fences completed
+0x014     INSERTS            RO    inserts completed
+0x018     REJECTS            RO    commands rejected
+0x01C     REBUILDS           RO    rebuild attempts started
+0x020     REBUILD_CYCLES     RO    cycles of the last rebuild
+0x024     LOOKUPS            RO    results given (wraps)
+0x040     ECC_INDEX_CORR     RO    corrected index reads
+0x044     ECC_INDEX_UNCORR   RO    uncorrectable index reads
+0x048     ECC_INDEX_ADDR     RO    last error address
+0x04C     ECC_INDEX_SYN      RO    last syndrome
+0x050     ECC_FILTER_*       RO    as 0x040 to 0x04C for filter entries
+0x060     ECC_LEAF_*         RO    as 0x040 to 0x04C for leaf words
+0x070     ECC_SCRATCH_*      RO    as 0x040 to 0x04C for rebuild cells
+0x080     ECC_INJECT         RW    [0] armed, [2:1] class (0 index, 1 filter,
+                                   2 leaf, 3 rebuild cell), [3] double
+0x100     GROUP_CTRL(g)      RW    [0] enable, [5:4] stride-1, [13:8] base,
+                                   at 0x100 + 0x20 g
+0x104     GROUP_SEED0_LO(g)  RW    seed 0 [31:0]
+0x108     GROUP_SEED0_HI(g)  RW    seed 0 [35:32] in [3:0]
+0x10C     GROUP_SEED1_LO(g)  RW
+0x110     GROUP_SEED1_HI(g)  RW
+0x114     GROUP_SEED2_LO(g)  RW
+0x118     GROUP_SEED2_HI(g)  RW
+0x11C     GROUP_ENTRIES(g)   RO    non-empty entries of the group
+========  =================  ====  =============================================
 
 Error addresses are {partition[1:0], group[1:0], table or memory[1:0],
 word[7:0]} for index and filter words, the leaf address for leaves, and

@@ -816,14 +816,43 @@ parasitics, until no pin is over the limit (at most four).  Between its
 slew and hold repairs the top's ECO repairs setup, since a slew buffer can
 land on a path with little setup slack left.
 
+Each mode's constraints hold the clock-domain crossings and the reset ports
+as exceptions, and every one has its reason beside it.  The sign-off
+command counts, for each exception, the endpoints of the paths that it
+selects, and adds them up over both modes.  A ``set_max_delay`` and the
+``set_false_path -hold`` beside it select the same endpoints, so each is
+counted twice, and the case analyses of ``scan_en`` and ``test_mode`` count
+as exceptions that cover none.  ``make report-exceptions`` gives the count
+of each on a routed top, and the top's counts are given in the following
+table, for release 1.0 (T24) and for the top without datapath resets
+(T28).
+
+====================================================  ======  ==========  ==========
+Exception (both lines of a pair)                      Mode    T24         T28
+====================================================  ======  ==========  ==========
+``pclk`` to ``clk``, 943 ps, no hold                  func    2 x 44      2 x 44
+``clk`` to ``pclk``, 943 ps, no hold                  func    2 x 36      2 x 36
+``rst_n`` to its synchronizer, 943 ps, no hold        func    2 x 3       2 x 3
+``presetn`` to its synchronizer, 10 ns, no hold       func    2 x 3       2 x 3
+``pclk`` to ``clk``, 10 ns, no hold                   shift   2 x 44      2 x 44
+``clk`` to ``pclk``, 10 ns, no hold                   shift   2 x 3       2 x 3
+``rst_n`` to every flop with a reset, 10 ns, no hold  shift   2 x 6,142   2 x 2,324
+``presetn`` to the bridge's flops, 10 ns, no hold     shift   2 x 44      2 x 44
+case analyses of ``scan_en`` and ``test_mode``        both    4 x 0       4 x 0
+total, 20 exceptions                                          12,638      5,002
+====================================================  ======  ==========  ==========
+
+In shift mode the reset bypass hands ``rst_n`` to the reset pin of every
+core flop that has one, so that exception follows the count of section 5.5.
+
 8 Sizes
 =======
 
 The planned sizes are given in the following table.  The first estimates
 counted the top's synthesized logic alone.  The corrected plan counts the
 routed standard cells without taps, endcaps and fillers, as measured on
-the layouts P11 and T24 (the run record of cell counts gives each cell's
-origin).
+the layouts P11 and T24, and for release 1.1 on P14 and T28 (the run
+records of cell counts give each cell's origin).
 
 ======================  ============  ============  ==============  ===================
 Level                   Cells         SRAMs         Groups          Source
@@ -836,6 +865,10 @@ partition               22,100        15            3               routed (P11)
 top                     34,500        7                             synthesis (T24)
 top                     66,800        7                             routed (T24), plan
 all levels              155,100       67            12              routed, plan
+top                     61,500        7                             predicted, release 1.1
+partition               21,400        15            3               routed (P14), plan 1.1
+top                     57,900        7                             routed (T28), plan 1.1
+all levels              143,500       67            12              routed, plan 1.1
 ======================  ============  ============  ==============  ===================
 
 The partition's estimate held.  The top's routed count is 3.7 times the
@@ -846,9 +879,24 @@ pins they add about 8,700 cells (11% of the top's cell area).  Synthesis
 leaves its nets unbuffered, and placement and the repairs add about 23,000
 buffers, 3,500 of them on the four 192-bit read-data buses from the
 partitions.  The rest is the clock tree (842 buffers), hold repair (575)
-and the port and wire buffers (303).  Resetting only the control registers
-would remove most of the first share, which is an RTL change and stands as
-an area and power item.
+and the port and wire buffers (303).
+
+Release 1.1 takes the reset from every register of the top whose reset
+value is not observed (section 5.5), after the RTL freeze of section 9.1,
+with the cell counts of release 1.0 as its reason.  A register without
+reset maps to the scan flop SDFHx1 (0.365 um2) with no mux, where a
+set/reset flop DFFASRHQNx1 (0.379 um2) took an AO22 scan mux (0.131 um2),
+its share of the reset and scan-enable trees and a tie cell.  That is about
+0.15 um2 and 1.4 cells for each register, so the 3,812 flops that lose
+their reset were predicted to save about 570 um2 and 5,300 cells, for a
+routed top of about 61,500 cells and 8,600 um2.  The routed top T28 holds
+57,910 cells and 8,141 um2, with 2,308 scan muxes in place of 6,119, 333
+tie cells in place of 808, 3,702 design repair buffers in place of 5,573
+and 14,782 placement buffers in place of 16,303.  The
+partition's minimum input delay of 15 ps (Hornblende-LPM partition
+interface, section 4) and its hold repair limited to the ends that miss
+take its hold buffers from 1,186 to 584 and its cells from 22,079 to
+21,411 (P14).
 
 Three groups per partition is planned, and 2 to 4 are acceptable after the
 first synthesis.  Each group keeps 1,024 entries, so the lookup rate is

@@ -36,7 +36,7 @@ lpm_partition       PASS     28 passed, ``record`` compared
 lpm_partition_b0    PASS     29 passed, frozen layout included, ``record``
                              compared
 lpm_top             PASS     29 passed, ``record`` compared
-lpm_top_b0          PASS  29 passed, frozen layout included, ``record``
+lpm_top_b0          PASS     29 passed, frozen layout included, ``record``
                              written, not compared
 own checks          PASS     10 of 10 (scan of both levels, reset, flat
                              timing of A0 and B0, clock slew of both
