@@ -124,19 +124,54 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 1 {*}$layout_options(eco_
 
 # Only new and resized cells move: every other cell is locked while the
 # placement is made legal, and gets its own status back after it.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+  global block start_cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+    }
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+legalize_new_cells
+
+# The frozen placement lets no A0 cell move, and a resized cell that no
+# longer fits its place is moved by legalizing. Such a cell takes back its
+# A0 cell and place, is held, and the repairs run once more, so that its
+# net gets a buffer instead.
+for {set round 1} {$round <= 2} {incr round} {
+  set moved_back {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      continue
+    }
+    lassign [dict get $start_cells $name] master location status
+    if {$location eq [$inst getLocation]} {
+      continue
+    }
+    replace_cell [get_cells $name] $master
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+    set_dont_touch [get_cells $name]
+    lappend moved_back $name
   }
+  puts "resized cells moved back: [llength $moved_back] [join $moved_back {, }]"
+  if {[llength $moved_back] == 0} {
+    break
+  }
+  repair_design -slew_margin 5
+  repair_timing -setup
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 {*}$layout_options(eco_hold)
+  legalize_new_cells
 }
 check_placement -verbose
 
