@@ -4,38 +4,38 @@ lpm_partition,bench_inserts_per_mcycle,437.4
 lpm_partition,bench_inserts_per_second,463844
 lpm_partition,bench_lookups_per_kcycle,984.386
 lpm_partition,bench_rebuild_cycles,52083
-lpm_partition,cell_area_um2,3107.32
+lpm_partition,cell_area_um2,3042.54
 lpm_partition,core_area_um2,26948.5
 lpm_partition,die_area_um2,28385.5
 lpm_partition,excepted_endpoints,816
 lpm_partition,exceptions,8
-lpm_partition,hold_slack_ns,0.009002
+lpm_partition,hold_slack_ns,0.005969
 lpm_partition,max_delays_ns,10.943
 lpm_partition,period_ns,0.943
-lpm_partition,power_mw,92.9099
-lpm_partition,setup_slack_ns,0.054998
+lpm_partition,power_mw,92.7226
+lpm_partition,setup_slack_ns,0.037129
 lpm_partition,synth_cells,13995
 lpm_partition,timed_endpoints,14965
-lpm_partition,wire_length_um,272830
+lpm_partition,wire_length_um,273429
 lpm_partition_b0,bench_cycles,130834
 lpm_partition_b0,bench_inserts_per_mcycle,437.4
 lpm_partition_b0,bench_inserts_per_second,463844
 lpm_partition_b0,bench_lookups_per_kcycle,984.386
 lpm_partition_b0,bench_rebuild_cycles,52083
-lpm_partition_b0,cell_area_um2,3107.74
+lpm_partition_b0,cell_area_um2,3045.75
 lpm_partition_b0,core_area_um2,26948.5
 lpm_partition_b0,die_area_um2,28385.5
-lpm_partition_b0,eco_share,0.00095113
+lpm_partition_b0,eco_share,0.00228854
 lpm_partition_b0,excepted_endpoints,816
 lpm_partition_b0,exceptions,8
-lpm_partition_b0,hold_slack_ns,0.00605
+lpm_partition_b0,hold_slack_ns,0.003311
 lpm_partition_b0,max_delays_ns,10.943
 lpm_partition_b0,period_ns,0.943
-lpm_partition_b0,power_mw,92.9111
-lpm_partition_b0,setup_slack_ns,0.053609
+lpm_partition_b0,power_mw,92.7265
+lpm_partition_b0,setup_slack_ns,0.037128
 lpm_partition_b0,synth_cells,13995
 lpm_partition_b0,timed_endpoints,14965
-lpm_partition_b0,wire_length_um,272860
+lpm_partition_b0,wire_length_um,273447
 lpm_top,bench_cycles,130834
 lpm_top,bench_inserts_per_mcycle,437.4
 lpm_top,bench_inserts_per_second,463844
