@@ -978,6 +978,12 @@ memory clear has ended (section 5.4), since ``+test=clear_config`` showed a
 write made during the clear lost in its partition.  From then on a change to
 the RTL needs a reason from a report, a review finding or a failing test.
 
+The RTL of release 1.1 removes the reset of every register of the top whose
+reset value is not observed (section 5.5).  Its reason is the cell-count
+record of release 1.0, in which the set/reset flops with their scan muxes,
+reset and scan-enable trees and tie cells took 11% of the top's cell area.
+The partition's RTL is unchanged.
+
 9.2 Release 1.0
 ---------------
 

@@ -136,9 +136,79 @@ T28B0       57,910          164      41       0      205      0.35%
 The drivers of the wide wires are SLVT in A0 already, so the B0 ECO no
 longer swaps them, and it repairs setup between its slew and hold repairs.
 
-6 Unchecked
+6 Sign-off runs
+===============
+
+Each level's first whole run on its new layout was made with ``--record``
+on commit 681e83a, the partition's A0 and B0 beside each other and beside
+the top's A0, and wrote its figures to ``runs/signoff.csv``.  Their verdicts
+are given in the following table, and their summary lines are in
+``runs/signoff/`` under the commit's name.
+
+==================  =======  ==================================================
+Run                 Verdict  Main figures
+==================  =======  ==================================================
+lpm_partition       PASS     28 checks; setup +37.1 ps, hold +5.97 ps at FF,
+                             drop 0.86%, 92.72 mW
+lpm_partition_b0    PASS     29 checks, frozen layout included; setup
+                             +37.1 ps, hold +3.3 ps at FF with 10 ps,
+                             ``eco_share`` 0.0023
+lpm_top             PASS     29 checks; setup +47.8 ps, hold +2.7 ps at FF,
+                             drop 0.69% VDD and 0.73% VSS, 429.79 mW
+lpm_top_b0          --       not run whole; see below
+==================  =======  ==================================================
+
+The top's lines read::
+
+   PASS  slack        45 of 45 items passed, 5634 s
+   PASS  electrical   13 of 13 items passed, 5630 s
+   PASS  ir           2 of 2 items passed, 9358 s
+   PASS  mutants      2 of 2 items passed, 1331 s
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A whole run of the B0 top and then a run of some of its checks were
+started beside the A0 top's run, and each was stopped by a watch on free
+memory before the two runs together could exhaust the machine's 48 GB.
+Before it stopped, the whole run passed lock, size, structure, design,
+equiv, frozen (7 of 7, after the ECO's fix of section 5), gatesim and
+coverage.  A run of the B0 top's frozen, goals, placement, slack,
+electrical, clocks, corners and parasitics checks followed the A0 top's
+run (section 6.1).
+
+The far ends of the wide M7 wires were read at SS in functional mode on the
+top's sign-off netlist and parasitics (``SS.spef`` of the run above).  The
+worst are ``port_buffer_141_south/A`` at 68.4 ps, ``port_buffer_124_south/A``
+at 67.2 ps and ``port_buffer_140_north/A`` (``upd_ready``) at 64.3 ps,
+against 75.8 ps on T24.
+
+7 Power
+=======
+
+The sign-off power of each level, on the same workload run at TT, is given
+in the following table in mW, by the groups of the command's power report.
+The top's macro group holds its seven SRAMs and the four partitions, each at
+its own run's figure.
+
+=================  ========  ========  ========  ========
+Group              P11       P14       T24       T28
+=================  ========  ========  ========  ========
+clock              1.359     1.251     3.149     2.670
+sequential         1.890     1.884     5.024     4.913
+combinational      2.590     2.516     2.753     2.576
+macro              87.071    87.072    420.379   419.633
+total              92.910    92.723    431.306   429.792
+leakage (within)   1.963     1.956     1.091     1.065
+=================  ========  ========  ========  ========
+
+The top's own cells take 10.16 mW against 10.93 mW, 7% less, and each
+partition 5.65 mW against 5.84 mW.  The SRAMs' power is the specification's
+assumption and the cells' activity comes from a run without cell delays, so
+these figures are estimates.
+
+8 Unchecked
 ===========
 
-T26's cell count and P13's area were not kept.  The cell counts by RTL
+T26's cell count and P13's area were not kept.  T28B0 has had no whole
+sign-off run.  The cell counts by RTL
 unit are the report's, whose unit of a combinational cell follows the
 nearest register in its fan-out.
