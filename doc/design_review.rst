@@ -7,8 +7,9 @@ Hornblende-LPM design review
 ==============================
 
 The plan was reviewed before design work by working concrete cases through
-it.  Rows R1 to R12 come from the first review, and rows S1 to S6 from a second
-review of the revised plan.  A serious fault gives wrong results, silent
+it.  Rows R1 to R12 come from the first review, rows S1 to S6 from a second
+review of the revised plan, and rows N1 to N3 from a review of release 1.1's
+plan to take the reset from the top's datapath registers.  A serious fault gives wrong results, silent
 corruption or lost capacity in normal use.  A minor fault needs an unusual
 command sequence or a software error, or leaves a figure unstated.  Section
 numbers refer to the Hornblende-LPM specification.  The cases, their fixes and
@@ -184,7 +185,39 @@ the runs that cover them are listed in the following table.
      - setup unit bench, ``+test=ecc``
      - passed
 
+   * - N1
+     - The configuration, counter and ECC-log registers read zero after
+       reset and must keep it: at most about 4,200 of the 6,153 reset
+       registers can lose theirs, so a routed top of 60,000 cells and
+       8,300 um2 is out of reach.
+     - serious
+     - The keep list is counted module by module first and its predicted
+       saving written into the specification (sections 5.5 and 8); the
+       targets are 62,000 cells and 8,650 um2, or lower where the count
+       predicts lower.
+     - cell counts by origin on T28 (run record Layouts without datapath
+       resets)
+     - 57,910 cells, 8,141 um2
+   * - N2
+     - A four-state reset simulation that releases ``rst_n`` alone leaves
+       the ``pclk`` domain unknown on correct RTL, and a bad case that drops
+       the reset of a valid bit loaded in every cycle cannot fail.
+     - serious
+     - Both resets together first, then each alone and both together in
+       mid-traffic, checking both domains; the bad case drops the reset of
+       the setup unit's pending flag.
+     - four-state reset simulation and its bad case ``op_pending_no_reset``
+     - passed
+   * - N3
+     - A seed generator without reset gives other seeds after a reset than
+       the testbench predicts, which the four-state simulation cannot see.
+     - minor
+     - The rule decides, and the seed generator keeps its reset.
+     - ``+test=reset``, ``+test=rebuild``
+     - passed
+
 The status is that of the sign-off command's bench check on the seven short
 runs, the unit benches (``make unit``) and the model's tests, run at the
 commit that added this column.  The long run ``+test=fill`` ran in the
-four-state simulator only.
+four-state simulator only.  Rows N1 to N3 take their status from the runs
+recorded for T28 and P14 (commit 681e83a and later).
