@@ -172,8 +172,17 @@ memory before the two runs together could exhaust the machine's 48 GB.
 Before it stopped, the whole run passed lock, size, structure, design,
 equiv, frozen (7 of 7, after the ECO's fix of section 5), gatesim and
 coverage.  A run of the B0 top's frozen, goals, placement, slack,
-electrical, clocks, corners and parasitics checks followed the A0 top's
-run (section 6.1).
+electrical, clocks, corners and parasitics checks followed the A0 top's run
+and passed the first six; its clocks and goals checks had not ended when
+this record was written.  On the command's parasitics the B0 top reads
+setup +44.7 ps at SS, hold +1.6 ps at FF with 10 ps of uncertainty, and
+its worst transition is 74.7 ps at SS, at ``rebuffer3393/A``, 0.3 ps inside
+the 75 ps limit::
+
+   PASS  frozen       7 of 7 items passed, 729 s
+   PASS  placement    4 of 4 items passed, 2489 s
+   PASS  electrical   13 of 13 items passed, 2904 s
+   PASS  slack        45 of 45 items passed, 2910 s
 
 The far ends of the wide M7 wires were read at SS in functional mode on the
 top's sign-off netlist and parasitics (``SS.spef`` of the run above).  The
