@@ -814,7 +814,10 @@ on a long net can read over 75 ps once routed and extracted, so the top's
 ECO runs in passes, each from the last one's routed database and extracted
 parasitics, until no pin is over the limit (at most four).  Between its
 slew and hold repairs the top's ECO repairs setup, since a slew buffer can
-land on a path with little setup slack left.
+land on a path with little setup slack left.  Hold is repaired to 5 ps
+beyond the 10 ps uncertainty of B0 at the top, the margin of the A0 flow,
+and to 3 ps in the partition, which keeps the partition's hold buffers
+within the 600 of release 1.1 (592 where a 5 ps margin took 626).
 
 Each mode's constraints hold the clock-domain crossings and the reset ports
 as exceptions, and every one has its reason beside it.  The sign-off

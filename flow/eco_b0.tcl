@@ -103,10 +103,15 @@ remove_fillers
 global_route -start_incremental
 
 # Slew is repaired 5% inside the 75 ps limit, since nets that the router
-# takes a new way read a few ps more once extracted. Hold is repaired to
-# 5 ps beyond the 10 ps uncertainty, the margin that the A0 flow keeps for
-# timing the partition flat in the top. The buffer cap of 1% keeps the
-# change well inside its 3% share.
+# takes a new way read a few ps more once extracted. Hold is repaired to a
+# margin beyond the 10 ps uncertainty: 5 ps at the top, the margin of the A0
+# flow, and 3 ps in the partition. A0 leaves the partition at +1.2 ps with
+# the 10 ps of B0, and 44 ends below +5 ps: a 5 ps margin took 42 hold
+# buffers (626 in all, over the partition's 600), 4 ps took 21 (605) and
+# 3 ps takes 8 (592). The partition's flat hold in the top then equals its
+# own, since its inputs arrive well after their assumed 15 ps. The buffer
+# cap of 1% keeps the change well inside its 3% share.
+set eco_hold_margin [dict get {lpm_partition 3 lpm_top 5} $level]
 repair_design -slew_margin 5
 
 # A slew buffer can land on a long path with little setup slack to spare:
@@ -120,7 +125,7 @@ repair_timing -setup
 if {![info exists layout_options(eco_hold)]} {
   set layout_options(eco_hold) {}
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 {*}$layout_options(eco_hold)
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 {*}$layout_options(eco_hold)
 
 # Only new and resized cells move: every other cell is locked while the
 # placement is made legal, and gets its own status back after it.
@@ -170,7 +175,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   repair_design -slew_margin 5
   repair_timing -setup
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 {*}$layout_options(eco_hold)
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 {*}$layout_options(eco_hold)
   legalize_new_cells
 }
 check_placement -verbose
