@@ -337,7 +337,7 @@ constraints                        ``_func`` and ``_shift``    the same, each fo
                                    of each level               the level's ``_b0`` file
 partition build                    ``make all``                ``make eco-partition``
 top build                          ``make all``                ``make eco-top``
-partition cells touched            --                          49 of 21,411 (0.23%)
+partition cells touched            --                          11 of 21,411 (0.05%)
 top cells touched                  --                          205 of 57,910 (0.35%)
 drivers of the wide M7 wires       BUFx24, SLVT (pclk's wire:  as A0
                                    BUFx12f, LVT)
@@ -348,10 +348,11 @@ partition LEF                      --                          equal to A0's, by
 The ``_b0`` files (``lpm_partition_b0.sdc`` and ``lpm_top_b0.sdc``) set only
 the hold uncertainty and the transition limits, and are read after each
 mode's constraints.  The partition's ECO repaired slew to 5% inside the
-limit and hold to 5 ps beyond the uncertainty, with the clock nets and their
+limit and hold to 3 ps beyond the uncertainty, with the clock nets and their
 drivers held, and its sign-off found no change of logic, ports, clock tree,
 pins, pin order or outline against A0 (run record Layouts without datapath
-resets, on P14).  The top's ECO does the same on the routed A0 top, repairs
+resets, on P14).  The top's ECO does the same on the routed A0 top, with hold
+repaired to 5 ps beyond the uncertainty, repairs
 setup between its slew and hold repairs, and gives a resized cell that
 legalizing would move its A0 cell and place back.  The wide M7 wires over the middle
 partitions keep their A0 drivers, whose far ends stay under 75 ps also

@@ -42,6 +42,7 @@ P12B0   partition  B0 ECO, GDS, views           +31.0    0         +6.1      -- 
 P13     partition  GDS, views                   +30.7    0         +4.6      --        0      --          `top_resets.rst`_
 P14     partition  GDS, views, sign-off         +27.4    0         +6.2      --        0      3,043       `top_resets.rst`_
 P14B0   partition  B0 ECO, GDS, sign-off        +27.4    0         +5.1      --        0      3,046       `top_resets.rst`_
+P14B0b  partition  B0 ECO, GDS, sign-off        +27.4    0         +3.1      --        0      3,043       `top_resets.rst`_
 T1      top        placement, repair            -39.8    -224.8    +0.8      --        --     --          `top_ports_resets.rst`_
 T2      top        placement, repair            +41.0    0         +1.1      --        --     --          `top_ports_resets.rst`_
 T3      top        placement, repair            +46.7    0         +0.8      0.100     --     8,612       `top_ports_resets.rst`_
@@ -105,9 +106,11 @@ RTL without datapath resets (commit 4efa784 and later), T27 and T28 the
 SLVT BUFx24 drivers of the wide wires, and P13 and P14 limit the
 partition's hold repairs to the ends that miss.  P14 and T28 add the fill
 stage's hold repair on the extracted wires, and P14B0 and T28B0 are their
-B0 ECOs (``top_resets.rst``).  Their timing is the layout tool's.
+B0 ECOs (``top_resets.rst``).  P14B0b repairs the partition's B0 hold to
+3 ps beyond its uncertainty, not 5 ps; the top's ECO on its views gives
+T28B0 again.  Their timing is the layout tool's.
 P11, T24, P11B0 and T24B0b are the layouts of release 1.0, and P14, T28,
-P14B0 and T28B0 the current layouts.  A dash marks a figure that the run's
+P14B0b and T28B0 those of release 1.1.  A dash marks a figure that the run's
 reports did not keep, or that the run did not reach.
 
 The SRAM stages of P11 and T24 had the worst setup slacks below at SS.  The

@@ -129,12 +129,41 @@ Level       A0 cells        Added    Resized  Moved  Touched  Share
 ==========  ==============  =======  =======  =====  =======  ======
 P11B0       22,079          8        13       0      21       0.10%
 P14B0       21,411          43       6        0      49       0.23%
+P14B0b      21,411          9        2        0      11       0.05%
 T24B0b      66,810          116      184      0      300      0.45%
 T28B0       57,910          164      41       0      205      0.35%
 ==========  ==============  =======  =======  =====  =======  ======
 
 The drivers of the wide wires are SLVT in A0 already, so the B0 ECO no
 longer swaps them, and it repairs setup between its slew and hold repairs.
+
+P14B0 held 626 hold buffers, over the 600 of release 1.1, since the ECO
+repaired hold to 5 ps beyond the 10 ps uncertainty of B0.  A0 leaves the
+partition at +1.2 ps at FF with that uncertainty, on the flow's parasitics,
+and 44 ends below +5 ps.  The partition's ECO was run with three other
+margins on the same P14 (commit 9285fb6, the top's ECO kept at 5 ps), and
+the results are given in the following table.  Hold is the ECO's at FF with
+10 ps; the flat figure is the own flat check of B0 in each of the four
+placements; the command's is a run of its frozen, slack and electrical
+checks on the partition's B0, which passed all three.
+
+======  ============  ============  ========  ==========  ==============
+Margin  Hold buffers  In all        Hold ps   Flat ps     Command's ps
+======  ============  ============  ========  ==========  ==============
+5 ps    42            626 (P14B0)   +5.1      +5.1        +3.3 (whole)
+4 ps    21            605           +4.1      --          --
+3 ps    8             592 (P14B0b)  +3.1      +3.1        +1.39
+2 ps    1             585           +2.1      +2.1        +1.39
+======  ============  ============  ========  ==========  ==============
+
+At 2 and 3 ps the command's worst hold end is the same removal check, from
+the partition's reset synchronizer through its bypass to the reset pin of
+``g_group[2].u_group.seed[0][27]``, which the ECO's repair does not reach
+at these margins.  The partition's ECO now repairs to 3 ps (P14B0b), the
+largest margin within 600 buffers; the top's keeps 5 ps, and its ECO on
+P14B0b's views gives the same netlist and DEF as T28B0, byte for byte.
+The flat check of B0 on P14B0b reads hold +3.1 ps in each partition and
++5.2 ps at the top's cells at FF in both modes, and no pin over 75 ps.
 
 6 Sign-off runs
 ===============
