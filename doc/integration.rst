@@ -396,19 +396,20 @@ in every GDS, and the chip's GDS merge must fill them.
 The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
-  clean checkout of commit d743251, release 1.0.  The current layouts (P14,
-  T28 and their B0) take the top's RTL without datapath resets, the
-  partition's minimum input delay of 15 ps and SLVT BUFx24 drivers on the
-  wide M7 data wires, whose far ends read 68.4 ps at most at SS on the
-  sign-off command's parasitics, which take the 0.16 um wires at minimum
-  width.  Their A0 levels and the B0 partition passed whole sign-off runs;
-  the B0 top has not had one, and release 1.1 is not named.
+  clean checkout of commit b1f4e8b, release 1.1 (layouts P14, T28, P14B0b
+  and T28B0), as they were on commit d743251 for release 1.0.  Release 1.1
+  takes the top's RTL without datapath resets, the partition's minimum
+  input delay of 15 ps and SLVT BUFx24 drivers on the wide M7 data wires,
+  whose far ends read 68.4 ps at most at SS on the sign-off command's
+  parasitics, which take the 0.16 um wires at minimum width.  The B0 top's
+  worst transition is 74.7 ps at SS against 75 ps, and the partition's
+  B0 hold +1.39 ps at FF, at a removal check from its reset synchronizer.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.
 * The B0 partition is timed flat under the B0 top in all four placements by
-  an own check: hold +5.1 ps at FF in each partition and +5.2 ps at the
-  top's cells, no pin over 75 ps on the flow's parasitics (P14B0, T28B0).
+  an own check: hold +3.1 ps at FF in each partition and +5.2 ps at the
+  top's cells, no pin over 75 ps on the flow's parasitics (P14B0b, T28B0).
 * The SRAM models have a typical view only.  Every timing figure that
   passes through an SRAM, the partition's Liberty views, the
   clock insertion delays of section 3 and the power and drop figures of

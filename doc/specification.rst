@@ -996,3 +996,21 @@ to GDS, ECOs included, and ended SIGNOFF PASS for ``lpm_partition`` and
 ``lpm_top`` in both revisions, with every own check of section 9 passing
 (run record Sign-off of both revisions, d743251).  The hand-off views of
 both revisions are built by ``make handoff`` from that commit.
+
+9.3 Release 1.1
+---------------
+
+Release 1.1 is commit b1f4e8b.  It takes the top's RTL without the resets
+of section 5.5, the partition's minimum input delay of partition interface
+section 4, hold repair limited to the ends that miss at both levels and
+after routing, SLVT drivers on the wide M7 wires, and the B0 hold margins
+of section 7.  One ``make signoff`` on a clean checkout of that commit
+rebuilt both levels of revisions A0 and B0 to GDS, ECOs included, and
+ended SIGNOFF PASS for ``lpm_partition`` and ``lpm_top`` in both
+revisions, with every own check of section 9 passing
+(run record Sign-off of both revisions, b1f4e8b).  The routed top holds
+57,910 standard cells and 8,141 um2 of cell area, within the 61,500 cells
+and 8,600 um2 that the keep list predicts (section 8), and each partition
+584 hold buffers in A0 and 592 in B0, within 600.  The hand-off views of
+both revisions, the top's own LEF and Liberty views among them, are built
+by ``make handoff`` from that commit.

@@ -74,7 +74,7 @@ T25B0   top        B0 ECO, GDS                  +19.8    0         +5.2      -- 
 T26     top        GDS                          +19.9    0         +1.2      --        0      --          `top_resets.rst`_
 T27     top        GDS                          +27.2    0         -2.2      --        0      8,300       `top_resets.rst`_
 T28     top        GDS, sign-off                +39.7    0         +5.2      --        0      8,141       `top_resets.rst`_
-T28B0   top        B0 ECO, GDS                  +39.7    0         +5.1      --        0      8,150       `top_resets.rst`_
+T28B0   top        B0 ECO, GDS, sign-off        +39.7    0         +5.1      --        0      8,150       `top_resets.rst`_
 ======  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a

@@ -22,20 +22,20 @@ lpm_partition_b0,bench_inserts_per_mcycle,437.4
 lpm_partition_b0,bench_inserts_per_second,463844
 lpm_partition_b0,bench_lookups_per_kcycle,984.386
 lpm_partition_b0,bench_rebuild_cycles,52083
-lpm_partition_b0,cell_area_um2,3045.75
+lpm_partition_b0,cell_area_um2,3043.12
 lpm_partition_b0,core_area_um2,26948.5
 lpm_partition_b0,die_area_um2,28385.5
-lpm_partition_b0,eco_share,0.00228854
+lpm_partition_b0,eco_share,0.000513755
 lpm_partition_b0,excepted_endpoints,816
 lpm_partition_b0,exceptions,8
-lpm_partition_b0,hold_slack_ns,0.003311
+lpm_partition_b0,hold_slack_ns,0.001391
 lpm_partition_b0,max_delays_ns,10.943
 lpm_partition_b0,period_ns,0.943
-lpm_partition_b0,power_mw,92.7265
-lpm_partition_b0,setup_slack_ns,0.037128
+lpm_partition_b0,power_mw,92.7238
+lpm_partition_b0,setup_slack_ns,0.037129
 lpm_partition_b0,synth_cells,13995
 lpm_partition_b0,timed_endpoints,14965
-lpm_partition_b0,wire_length_um,273447
+lpm_partition_b0,wire_length_um,273432
 lpm_top,bench_cycles,130834
 lpm_top,bench_inserts_per_mcycle,437.4
 lpm_top,bench_inserts_per_second,463844
@@ -59,17 +59,17 @@ lpm_top_b0,bench_inserts_per_mcycle,437.4
 lpm_top_b0,bench_inserts_per_second,463844
 lpm_top_b0,bench_lookups_per_kcycle,984.386
 lpm_top_b0,bench_rebuild_cycles,52083
-lpm_top_b0,cell_area_um2,9172.82
+lpm_top_b0,cell_area_um2,8150.05
 lpm_top_b0,core_area_um2,262129
 lpm_top_b0,die_area_um2,266844
-lpm_top_b0,eco_share,0.00449035
-lpm_top_b0,excepted_endpoints,12638
+lpm_top_b0,eco_share,0.00353998
+lpm_top_b0,excepted_endpoints,5002
 lpm_top_b0,exceptions,20
-lpm_top_b0,hold_slack_ns,0.002817
+lpm_top_b0,hold_slack_ns,0.001564
 lpm_top_b0,max_delays_ns,10.943
 lpm_top_b0,period_ns,0.943
-lpm_top_b0,power_mw,431.337
-lpm_top_b0,setup_slack_ns,0.014237
-lpm_top_b0,synth_cells,34847
-lpm_top_b0,timed_endpoints,34442
-lpm_top_b0,wire_length_um,945831
+lpm_top_b0,power_mw,429.796
+lpm_top_b0,setup_slack_ns,0.044722
+lpm_top_b0,synth_cells,34399
+lpm_top_b0,timed_endpoints,34429
+lpm_top_b0,wire_length_um,803434

@@ -187,6 +187,10 @@ lpm_top             PASS     29 checks; setup +47.8 ps, hold +2.7 ps at FF,
 lpm_top_b0          --       not run whole; see below
 ==================  =======  ==================================================
 
+The release run of commit b1f4e8b (``signoff_b1f4e8b.rst``) rebuilt these
+layouts, with P14B0b in place of P14B0, and ended SIGNOFF PASS in all four
+runs; its B0 top's run, the first whole one on T28B0, passed 29 checks: setup +44.7 ps at SS, hold +1.6 ps at FF with 10 ps, and the worst transition 74.7 ps at ``rebuffer3393/A``, as in the run of some checks above; its clocks and goals checks passed.
+
 The top's lines read::
 
    PASS  slack        45 of 45 items passed, 5634 s
@@ -246,7 +250,6 @@ these figures are estimates.
 8 Unchecked
 ===========
 
-T26's cell count and P13's area were not kept.  T28B0 has had no whole
-sign-off run.  The cell counts by RTL
+T26's cell count and P13's area were not kept.  The cell counts by RTL
 unit are the report's, whose unit of a combinational cell follows the
 nearest register in its fan-out.
