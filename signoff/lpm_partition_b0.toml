@@ -34,7 +34,7 @@ sdc  = ["constraints/lpm_partition_shift.sdc", "constraints/lpm_partition_b0.sdc
 
 [frozen]
 start  = "build/flow/lpm_partition/10_fill.def"
-keep   = ["logic", "ports", "clock_tree", "pins", "pin_order", "outline"]
+keep   = ["logic", "ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "B0 is an ECO on the routed A0 partition: the tree, macros, pins and outline stay, and only buffers and sizes may change"
 
 # At most 3% of the A0 cells may be added, resized or moved. A cell that is
