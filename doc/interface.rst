@@ -89,7 +89,8 @@ and the length base(g) + offset, where offset is read from the leaf.
 
 ``rs_error`` is high when an uncorrectable error was met in any memory word
 read for this lookup: an index word or filter entry of an enabled group, the
-shadow cell of a group under rebuild, or the leaf word.  ``rs_hit`` and the
+shadow cell of a group under rebuild, or the leaf word, which is read only for
+a hit.  ``rs_hit`` and the
 other fields are still driven from the corrected data that was available.
 
 Lookups are accepted from the third ``clk`` edge after ``rst_n`` is released,
@@ -239,8 +240,9 @@ must be zero.
 Commands are carried out one at a time, in order.  Each uses idle slots only.
 
 * LEAF writes the leaf word with a fresh check code.  The old word is not read.
-* ENTRY rewrites the entry at the slot with a new bitmap and leaf pointer.  It
-  is rejected when the entry is empty, or holds another key.  An entry that
+* ENTRY rewrites the entry at the slot with the command's single-leaf flag,
+  bitmap and leaf pointer.  It is rejected when the entry is empty, or holds
+  another key.  An entry that
   reads as uncorrectable is replaced by the command's entry, and the degrees
   are not changed.
 * INSERT requires an empty entry at the slot (rejected otherwise).  It reads
@@ -252,6 +254,8 @@ Commands are carried out one at a time, in order.  Each uses idle slots only.
 * DELETE reads the entry at the slot and acts only if it is non-empty and holds
   the command's key (otherwise it completes with last_result = 2 and changes
   nothing).  It decrements the three degrees and empties the entry.
+* ENTRY and DELETE compare the stored key with the command's under mask(B),
+  without the single-leaf flag.
 * REBUILD rebuilds the group with new seeds.
 * FENCE completes at once, since the commands before it are complete, and
   increments FENCE_COUNT.
@@ -294,11 +298,14 @@ code (k = 14, r = 5).
 ===============
 
 Registers are 32 bits wide at word addresses, and reset to zero except ID.  A write to a read-only
-register, or to an address not listed, is ignored and answered without error.
+register, or to an address not listed, is ignored and answered without error,
+except for the refusals below.  A read of an address not listed returns zero
+without error, and so do the bits that a register does not list.
 While the core is in reset every access completes at once with
 ``apb_slverr`` high and ``apb_rdata`` zero.  Other accesses wait for the
-core (``apb_ready`` low) and complete in the order given.  An accepted write
-to a GROUP_CTRL or seed register also waits until the memory clear has
+core (``apb_ready`` low) and complete in the order given.  A write to a
+GROUP_CTRL or seed register also waits for any command on its group
+(Hornblende-LPM specification, section 4.2) and until the memory clear has
 finished (STATUS.ready).  A write made during the clear keeps ``apb_ready``
 low until the clear ends, 2,048 ``clk`` cycles after the release of
 ``rst_n``, and completes a few ``pclk`` cycles later.  A write that
@@ -342,6 +349,18 @@ Address   Name               Type  Fields
 0x11C     GROUP_ENTRIES(g)   RO    non-empty entries of the group
 ========  =================  ====  =============================================
 
+STATUS.last_result is the outcome of the last command, NOP and FENCE (0)
+included.  The rebuild group is defined only while rebuilding is set.
+
+Lookups and commands both log their reads, and an uncorrectable read of
+either sets IRQ_STATUS.ecc.  A lookup logs at most one index or filter event
+in each partition.  That event is the first uncorrectable read, or else the
+first corrected one, in the order of local groups 0 to 2, and within a group
+the index words (table 0 first) before the filter entry.  The lookup's other
+errors in that partition are not counted.  For example, when a key's table-0
+index word and its filter entry each hold a corrected error, four lookups of
+the key raise ECC_INDEX_CORR by 4 and ECC_FILTER_CORR by 0.
+
 Error addresses are {partition[1:0], group[1:0], table or memory[1:0],
 word[7:0]} for index and filter words, the leaf address for leaves, and
 {table[1:0], word[7:0]} for rebuild cells.
@@ -349,9 +368,13 @@ word[7:0]} for index and filter words, the leaf address for leaves, and
 A write to GROUP_CTRL that changes base or stride while the group is enabled
 or non-empty, or that gives base + stride - 1 above 32, and any write to a seed register while the group is enabled,
 non-empty or being rebuilt, is answered with ``apb_slverr`` and has no effect.
-Every write to a group being rebuilt is refused in the same way.  ECC_INJECT
-disarms itself after the table write that it flipped: bit 0 (and bit 1 when
-double) of the codeword written are inverted.
+Every write that is judged while its group is being rebuilt is refused in the
+same way, GROUP_ENTRIES included.  ECC_INJECT disarms itself after the table
+write that it flipped: bit 0 (and bit 1 when double) of the codeword written
+are inverted.  An index write and the encode pass of a rebuild carry three
+codewords, and only table 0's is flipped, in the encode pass the first cell
+that it writes in scratch table 0.  The writes of the memory clear are never
+flipped.
 
 ``apb_irq`` is high while (IRQ_STATUS & IRQ_ENABLE) is non-zero.
 
@@ -360,7 +383,8 @@ double) of the codeword written are inverted.
 
 Each reset clears its own domain.  ``rst_n`` must be held low for at least 64
 ``clk`` cycles and at least 4 ``pclk`` cycles, and ``presetn`` for at least 4
-``pclk`` cycles, with both clocks running.  While the core is in reset,
+``pclk`` cycles, with both clocks running.  ``pclk`` may stop between APB
+accesses while both resets are high.  While the core is in reset,
 ``upd_ready`` is low and every APB access completes at once with
 ``apb_slverr``; an access in flight when ``rst_n`` falls ends the same way.  A
 write cut off by ``presetn`` may still take effect in the core.  After

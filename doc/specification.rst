@@ -279,7 +279,8 @@ other operation can change the word in between.
 
 * A filter write re-encodes the command's entry and copies the neighbouring
   half's codeword raw, as read.  An error in the neighbour therefore stays
-  visible to lookups and is not hidden by a fresh check code.
+  visible to lookups and is not hidden by a fresh check code.  The neighbour
+  is not checked, so its errors are neither logged nor abort the command.
 * An index write re-encodes the whole word from the corrected data, so a
   single-bit error in it is scrubbed.
 * A LEAF write replaces the whole word and reads nothing, so a leaf that reads
@@ -295,11 +296,15 @@ other operation can change the word in between.
 
 A configuration write from APB (GROUP_CTRL or a seed) becomes a CFG_WRITE in an
 idle slot.  It is issued between two table operations, also during a rebuild
-of another group.  One for the group of a command in progress waits for the
-command to finish, and one for a group under rebuild is refused with
-``apb_slverr`` (Hornblende-LPM interface, section 6).  Every configuration
-write also waits for the end of the memory clear (section 5.4), and its APB
-access keeps ``apb_ready`` low until the CFG_WRITE has been issued.
+of another group.  A write for the group of a command in progress waits until
+the command has finished, including any rebuild that the command starts.  The
+write is then checked against the refusal rules (Hornblende-LPM interface,
+section 6), and a refused write is answered with ``apb_slverr`` and issues no
+CFG_WRITE.  The top's copy of the group's configuration changes with the
+CFG_WRITE's idle slot, and a command for the group that arrives in the
+meantime starts once the copy has changed.  Every configuration write also
+waits for the end of the memory clear (section 5.4), and its APB access keeps
+``apb_ready`` low until the CFG_WRITE has been issued.
 
 4.3 Degree-one insert
 ---------------------
@@ -322,8 +327,9 @@ attempt draws three new seeds (section 4.7) and runs the four phases below.
    slots).  Each non-empty entry is hashed with the new seeds and added to its
    three cells.  A cell holds a count, the XOR of its keys' slots and, for each
    of the other two tables, the XOR of the keys' word addresses there.  Each
-   entry costs a read and a write of its cell in each scratch SRAM, so the
-   gather takes at least four cycles per filter word.
+   entry costs a read and a write of its cell in each scratch SRAM.  One
+   FLT_READ is in flight at a time, and the next is issued only after the
+   previous word's data has come back, about 12 cycles later.
 2. Peel.  Scans of one table at a time, in address order, take each cell of
    count one that is not yet peeled.  The cell is tagged with the round (1 to
    15) and keeps its key's slot and partner addresses.  The key is XORed out of
@@ -446,8 +452,10 @@ uncorrectable write-back cell, lookups that read the damaged word give
 
 Let I be the mean number of cycles per idle slot (64 at the least), n the
 group's entries, R the peel rounds and w the scratch words that the peel
-reads.  The seed draws and the scratch clear take 259 cycles, and the gather
-one idle slot per filter word.  The scans stream four scratch reads in five
+reads.  The seed draws and the scratch clear take 259 cycles.  The gather
+issues each FLT_READ in the first idle slot at least 12 cycles after the one
+before, so it takes 512 x I x ceil(12 / I) cycles, one idle slot per filter
+word when I is 12 or more.  The scans stream four scratch reads in five
 cycles, and the peel stops at the word of its last key, so w is at most
 768 R.  Each key costs one cycle in the peel and four in the replay.  The
 encode pass rewrites the three scratch SRAMs side by side in 514 cycles.  The
@@ -455,7 +463,7 @@ write-back reads the two scratch words of each index address in two idle
 slots, and each IDX_WRITE goes out in the slot of the next read, so the 128
 addresses and the seed switch take 258 slots.  One attempt then takes
 
-    T = 259 + 512 x max(I, 4) + 1.25 x (w + 768 R) + 5 n + 519 + 258 I cycles.
+    T = 259 + 512 x I x ceil(12 / I) + 1.25 x (w + 768 R) + 5 n + 519 + 258 I cycles.
 
 At full load (n = 1,024), R = 7, w = 768 R and I = 64, this is 259 + 32,768 +
 13,440 + 5,120 + 519 + 16,512 = 68,618 cycles.  An attempt fails mainly when

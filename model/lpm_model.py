@@ -3,6 +3,7 @@
 # ============================================================================
 
 import heapq
+import math
 from dataclasses import dataclass, field
 
 # ----------------------------------------------------------------------------
@@ -426,6 +427,7 @@ PEEL_KEY      = 1
 REPLAY_KEY    = 4
 ENCODE_CYCLES = 2 * SCRATCH_WORDS + 2
 SETTLE_CYCLES = 5
+READ_RETURN   = 12
 
 
 def insert_cycles(idle_rate):
@@ -444,8 +446,9 @@ def attempt_cycles(attempt, idle_rate):
 
     * Three seed draws, then the three scratch SRAMs zeroed in 256 cycles.
     * Gather reads the 512 filter words of the group with one FLT_READ each,
-      in idle slots, and each word's two cell updates need at least 4
-      cycles.  An attempt that fails on a cell count stops after its gather.
+      in idle slots.  One read is in flight at a time, and the next goes out
+      in the first idle slot after the data has returned, about 12 cycles
+      later.  An attempt that fails on a cell count stops after its gather.
     * Peel scans one table at a time.  The scan streams four scratch reads
       in five cycles (1.25 a word) and stops at the word of its last key, and
       each peeled key holds it for one cycle more.  A failed peel costs its
@@ -462,7 +465,7 @@ def attempt_cycles(attempt, idle_rate):
     * Other commands wait, and nothing else uses the idle slots.
     """
     slot = 1 / idle_rate
-    cycles = SEED_CYCLES + CLEAR_CYCLES + FILTER_WORDS * max(slot, 4)
+    cycles = SEED_CYCLES + CLEAR_CYCLES + FILTER_WORDS * slot * math.ceil(READ_RETURN / slot)
     if attempt.reason == "count":
         return cycles
     cycles += SCAN_CYCLES * attempt.words_scanned + PEEL_KEY * attempt.peeled

@@ -683,10 +683,13 @@ def test_cycle_estimate():
     stall = model.Attempt((0, 0, 0), keys, False, "stall", 3, 3 * 768, 900)
     count = model.Attempt((0, 0, 0), keys, False, "count")
 
-    # seeds and clear, then one FLT_READ per filter word, 4 cycles at the least
+    # seeds and clear, then one FLT_READ per filter word, each after the
+    # previous word's data, 12 cycles later
     gather_slow = 3 + 256 + 512 * 64
     assert model.attempt_cycles(count, 1 / 64) == gather_slow
-    assert model.attempt_cycles(count, 1 / 2) == 3 + 256 + 512 * 4
+    assert model.attempt_cycles(count, 1 / 12) == 3 + 256 + 512 * 12
+    assert model.attempt_cycles(count, 1 / 5) == 3 + 256 + 512 * 15
+    assert model.attempt_cycles(count, 1 / 2) == 3 + 256 + 512 * 12
 
     # peel: 1.25 cycles a scanned word and one a peeled key
     assert model.attempt_cycles(stall, 1 / 64) == gather_slow + 1.25 * 3 * 768 + 900
