@@ -57,7 +57,11 @@ module lpm_regs
   output logic [GROUPS-1:0][2:0][KEY_W-1:0] cfg_seed,
   output logic                              cfg_req,
   output logic [3:0]                        cfg_req_grp,
+  output logic [2:0]                        cfg_req_word,
+  output logic [31:0]                       cfg_req_data,
+  output logic                              cfg_refuse,
   input  logic                              cfg_ack,
+  input  logic                              cfg_nack,
 
   // new seeds from a rebuild
   input  logic                              seed_we,
@@ -123,7 +127,7 @@ module lpm_regs
   logic                    group_shape_change;
   logic                    group_refuse;
   logic                    group_shape_bad;
-  logic                    group_accept;
+  logic                    group_request;
   logic [GROUPS-1:0]       group_write;
   logic [GROUPS-1:0]       group_seed_we;
 
@@ -201,7 +205,7 @@ module lpm_regs
           if (!req_sync) begin
             abandoned <= 1'b1;
           end
-          if (group_accept) begin
+          if (group_request) begin
             state   <= CONFIG;
             cfg_req <= 1'b1;
           end else if (req_sync && !abandoned) begin
@@ -215,7 +219,7 @@ module lpm_regs
           if (!req_sync) begin
             abandoned <= 1'b1;
           end
-          if (cfg_ack) begin
+          if (cfg_ack || cfg_nack) begin
             cfg_req <= 1'b0;
             if (req_sync && !abandoned) begin
               state <= ANSWER;
@@ -238,24 +242,27 @@ module lpm_regs
   // The group number has no reset, since the setup unit reads it only while
   // cfg_req is high.
   always_ff @(posedge clk) begin
-    if (group_accept) begin
+    if ((state == ACCESS) && group_request) begin
       cfg_req_grp <= group_index;
     end
   end
+
+  assign cfg_req_word = group_word;
+  assign cfg_req_data = access_wdata;
 
   // answer words are stable while ack is high
   // These flops have no reset, so a core reset cannot change an answer that
   // the bridge may be sampling at that moment.
   lpm_clock_gate u_answer_gate (
     .clk     (clk),
-    .enable  (state == ACCESS),
+    .enable  ((state == ACCESS) || ((state == CONFIG) && (cfg_ack || cfg_nack))),
     .scan_en (scan_en),
     .gclk    (answer_clock)
   );
 
   always_ff @(posedge answer_clock) begin
     ack_rdata <= access_write ? 32'd0 : read_data;
-    ack_error <= access_write && write_refused;
+    ack_error <= (state == CONFIG) ? cfg_nack : (access_write && write_refused);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,12 +322,18 @@ module lpm_regs
 
   assign write_refused = in_group && group_refuse;
 
-  // a write to GROUP_ENTRIES is dropped without a request
-  assign group_accept = (state == ACCESS) && access_write && in_group &&
-                        !group_refuse && (group_word != 3'd7);
+  // A configuration write waits in the setup unit for any command on its
+  // group, and is judged there against the state that the command left, so
+  // the rules are registered for it. It takes effect with the acknowledge
+  // of its idle slot. A write to GROUP_ENTRIES is answered at once.
+  assign group_request = access_write && in_group && (group_word != 3'd7);
+
+  always_ff @(posedge clk) begin
+    cfg_refuse <= group_refuse;
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign group_write[g]   = group_accept && (group_index == 4'(g));
+    assign group_write[g]   = (state == CONFIG) && cfg_ack && (cfg_req_grp == 4'(g));
     assign group_seed_we[g] = seed_we && (seed_grp == 4'(g));
 
     lpm_regs_group u_group (

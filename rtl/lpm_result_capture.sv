@@ -13,7 +13,6 @@ module lpm_result_capture
   // slot state
   input  logic                         valid_e8,
   input  logic                         clear_done,
-  input  logic [PART_GRP-1:0]          enable,
 
   // partition outputs (E8 flops)
   input  logic [PART_GRP-1:0]          gr_hit,
@@ -36,12 +35,12 @@ module lpm_result_capture
   output logic [6:0]                      ecc_syn
 );
 
-  // only lookups of enabled groups count
+  // A partition reports only groups that were enabled at the lookup's E3.
   // Hits and errors have no reset, because the select reads them only once
   // the memory clear is done.
   always_ff @(posedge clk) begin
-    hit_e9  <= gr_hit & enable & {PART_GRP{valid_e8}};
-    err_e9  <= gr_err & enable & {PART_GRP{valid_e8}};
+    hit_e9  <= gr_hit & {PART_GRP{valid_e8}};
+    err_e9  <= gr_err & {PART_GRP{valid_e8}};
     leaf_e9 <= gr_leaf;
   end
 

@@ -50,7 +50,11 @@ module lpm_setup
   input  logic [GROUPS-1:0][2:0][KEY_W-1:0] cfg_seed,
   input  logic                    cfg_req,
   input  logic [3:0]              cfg_req_grp,
+  input  logic [2:0]              cfg_req_word,
+  input  logic [31:0]             cfg_req_data,
+  input  logic                    cfg_refuse,
   output logic                    cfg_ack,
+  output logic                    cfg_nack,
 
   // new seeds at the end of a rebuild
   output logic                    seed_we,
@@ -182,6 +186,8 @@ module lpm_setup
   logic                       switch_grant;
   logic                       switch_fire;
   logic                       cfg_hold;
+  logic                       cfg_busy;
+  logic                       cfg_wait;
   logic                       op_pending;
   logic                       op_fire;
   logic                       op_inject_done;
@@ -215,7 +221,7 @@ module lpm_setup
 
   // Mask and seeds are registered so that the hash starts from flops. They
   // follow the group every cycle and are read only by an active command or
-  // rebuild, so they need no reset.
+  // rebuild, whose group's registers hold still, so they need no reset.
   always_ff @(posedge clk) begin
     mask_q <= '0;
     seed_q <= '0;
@@ -249,6 +255,7 @@ module lpm_setup
     .upd_data          (upd_data),
     .upd_ready         (upd_ready),
     .clear_done        (clear_done),
+    .cfg_wait          (cfg_wait),
     .active            (cmd_active),
     .busy              (cmd_busy),
     .grp               (cmd_grp),
@@ -455,11 +462,14 @@ module lpm_setup
   assign cmd_op_grant = work_grant && !rb_active;
   assign rb_op_grant  = work_grant && rb_active;
 
-  // A push for the group of a command in progress waits for the command.
+  // A push for the group of a command in progress waits for the command,
+  // and a command for the group of a push waits in dispatch until the push
+  // has reached the registers, so that no command sees two configurations.
   // Every push also waits for the memory clear, since a partition drops
   // operations while it clears its tables. The top's clear ends well after
   // the partitions' clear, so its flag stands for both.
   assign cfg_hold = (cmd_active && (cfg_req_grp == cmd_grp)) || !clear_done;
+  assign cfg_wait = cfg_busy && (cfg_req_grp == cmd_grp);
 
   lpm_setup_op u_op (
     .clk           (clk),
@@ -484,8 +494,13 @@ module lpm_setup
     .switch_seeds  (rb_seeds),
     .cfg_req       (cfg_req),
     .cfg_req_grp   (cfg_req_grp),
+    .cfg_req_word  (cfg_req_word),
+    .cfg_req_data  (cfg_req_data),
+    .cfg_refuse    (cfg_refuse),
     .cfg_hold      (cfg_hold),
     .cfg_ack       (cfg_ack),
+    .cfg_nack      (cfg_nack),
+    .cfg_busy      (cfg_busy),
     .cfg_enable    (cfg_enable),
     .cfg_base      (cfg_base),
     .cfg_stride    (cfg_stride),

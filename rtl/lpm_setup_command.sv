@@ -13,6 +13,7 @@ module lpm_setup_command
   input  logic [63:0]             upd_data,
   output logic                    upd_ready,
   input  logic                    clear_done,
+  input  logic                    cfg_wait,
 
   // command in progress and its group
   output logic                    active,
@@ -455,41 +456,44 @@ module lpm_setup_command
         end
 
         C_DISPATCH: begin
-          case (opcode)
-            CMD_NOP: begin
-              state <= C_FINISH;
-            end
-            CMD_FENCE: begin
-              state <= C_FINISH;
-            end
-            CMD_LEAF: begin
-              state <= C_LEAF;
-            end
-            CMD_ENTRY, CMD_INSERT: begin
-              if ((grp >= 4'(GROUPS)) || (bitmap == 8'd0)) begin
+          // a command for the group of a configuration push waits for it
+          if (!cfg_wait) begin
+            case (opcode)
+              CMD_NOP: begin
                 state <= C_FINISH;
-              end else begin
-                state <= C_FLT_READ;
               end
-            end
-            CMD_DELETE: begin
-              if (grp >= 4'(GROUPS)) begin
+              CMD_FENCE: begin
                 state <= C_FINISH;
-              end else begin
-                state <= C_FLT_READ;
               end
-            end
-            CMD_REBUILD: begin
-              if (grp >= 4'(GROUPS)) begin
+              CMD_LEAF: begin
+                state <= C_LEAF;
+              end
+              CMD_ENTRY, CMD_INSERT: begin
+                if ((grp >= 4'(GROUPS)) || (bitmap == 8'd0)) begin
+                  state <= C_FINISH;
+                end else begin
+                  state <= C_FLT_READ;
+                end
+              end
+              CMD_DELETE: begin
+                if (grp >= 4'(GROUPS)) begin
+                  state <= C_FINISH;
+                end else begin
+                  state <= C_FLT_READ;
+                end
+              end
+              CMD_REBUILD: begin
+                if (grp >= 4'(GROUPS)) begin
+                  state <= C_FINISH;
+                end else begin
+                  state <= C_REBUILD;
+                end
+              end
+              default: begin
                 state <= C_FINISH;
-              end else begin
-                state <= C_REBUILD;
               end
-            end
-            default: begin
-              state <= C_FINISH;
-            end
-          endcase
+            endcase
+          end
         end
 
         C_LEAF: begin

@@ -34,8 +34,13 @@ module lpm_setup_op
   // configuration push from the registers
   input  logic                              cfg_req,
   input  logic [3:0]                        cfg_req_grp,
+  input  logic [2:0]                        cfg_req_word,
+  input  logic [31:0]                       cfg_req_data,
+  input  logic                              cfg_refuse,
   input  logic                              cfg_hold,
   output logic                              cfg_ack,
+  output logic                              cfg_nack,
+  output logic                              cfg_busy,
   input  logic [GROUPS-1:0]                 cfg_enable,
   input  logic [GROUPS-1:0][5:0]            cfg_base,
   input  logic [GROUPS-1:0][1:0]            cfg_stride,
@@ -74,6 +79,9 @@ module lpm_setup_op
   cfg_state_t        cfg_state;
   logic              free;
   logic              cfg_grant;
+  logic              cfg_drop;
+  logic              cfg_take;
+  logic              cfg_hold_held;
   logic              load;
   logic              held_cfg;
   logic              held_switch;
@@ -113,7 +121,7 @@ module lpm_setup_op
 
   // the switch comes first, since it must take the idle slot after the last write
   assign switch_grant = free && switch_req;
-  assign cfg_grant    = free && !switch_req && cfg_ready;
+  assign cfg_grant    = free && !switch_req && cfg_take;
   assign work_grant   = free && !config_wanted && work_req;
   assign load         = switch_grant || cfg_grant || work_grant;
 
@@ -127,9 +135,11 @@ module lpm_setup_op
   // registered and the select is one level deep.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_req_held <= 1'b0;
+      cfg_req_held  <= 1'b0;
+      cfg_hold_held <= 1'b1;
     end else begin
-      cfg_req_held <= cfg_req;
+      cfg_req_held  <= cfg_req;
+      cfg_hold_held <= cfg_hold;
     end
   end
 
@@ -163,6 +173,21 @@ module lpm_setup_op
       config_seed0 = switch_seeds[0];
       config_seed1 = switch_seeds[1];
       config_seed2 = switch_seeds[2];
+    end else begin
+      case (cfg_req_word)
+        3'd0: begin
+          config_enable = cfg_req_data[0];
+          config_stride = cfg_req_data[5:4];
+          config_base   = cfg_req_data[13:8];
+        end
+        3'd1:    config_seed0[31:0]  = cfg_req_data;
+        3'd2:    config_seed0[35:32] = cfg_req_data[3:0];
+        3'd3:    config_seed1[31:0]  = cfg_req_data;
+        3'd4:    config_seed1[35:32] = cfg_req_data[3:0];
+        3'd5:    config_seed2[31:0]  = cfg_req_data;
+        3'd6:    config_seed2[35:32] = cfg_req_data[3:0];
+        default: ;
+      endcase
     end
   end
 
@@ -188,10 +213,15 @@ module lpm_setup_op
   // Operation register
   // ==========================================================================
 
-  // The data select uses the requests alone and not the grant, which waits
-  // for the idle slot, so the slot decides only the register's enable.
-  assign cfg_ready     = cfg_req && cfg_req_held && !cfg_hold && (cfg_state == CFG_IDLE);
-  assign config_wanted = switch_req || cfg_ready;
+  // A push is judged once no command has held its group for a cycle, since
+  // the registers' verdict is a cycle old. A refused push ends without a
+  // slot. The data select uses the requests alone and not the grant, which
+  // waits for the idle slot, so the slot decides only the register's enable.
+  assign cfg_ready     = cfg_req && cfg_req_held && !cfg_hold && !cfg_hold_held &&
+                         (cfg_state == CFG_IDLE);
+  assign cfg_take      = cfg_ready && !cfg_refuse;
+  assign cfg_drop      = cfg_ready && cfg_refuse;
+  assign config_wanted = switch_req || cfg_take;
 
   always_comb begin
     if (config_wanted) begin
@@ -252,18 +282,26 @@ module lpm_setup_op
   // Acknowledge of a push, one cycle after its slot
   // ==========================================================================
 
+  // the registers take the push with its acknowledge
+  assign cfg_busy = (cfg_state != CFG_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_state   <= CFG_IDLE;
       cfg_ack     <= 1'b0;
+      cfg_nack    <= 1'b0;
       inject_done <= 1'b0;
     end else begin
       cfg_ack     <= 1'b0;
+      cfg_nack    <= 1'b0;
       inject_done <= flip;
       case (cfg_state)
         CFG_IDLE: begin
           if (cfg_grant) begin
             cfg_state <= CFG_LOADED;
+          end else if (cfg_drop) begin
+            cfg_nack  <= 1'b1;
+            cfg_state <= CFG_ACK;
           end
         end
         CFG_LOADED: begin

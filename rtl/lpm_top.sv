@@ -125,7 +125,11 @@ module lpm_top
   logic [GROUPS-1:0][2:0][KEY_W-1:0] cfg_seed;
   logic                              cfg_req;
   logic [3:0]                        cfg_req_grp;
+  logic [2:0]                        cfg_req_word;
+  logic [31:0]                       cfg_req_data;
+  logic                              cfg_refuse;
   logic                              cfg_ack;
+  logic                              cfg_nack;
   logic                              seed_we;
   logic [3:0]                        seed_grp;
   logic [2:0][KEY_W-1:0]             seed_new;
@@ -245,7 +249,11 @@ module lpm_top
     .cfg_seed           (cfg_seed),
     .cfg_req            (cfg_req),
     .cfg_req_grp        (cfg_req_grp),
+    .cfg_req_word       (cfg_req_word),
+    .cfg_req_data       (cfg_req_data),
+    .cfg_refuse         (cfg_refuse),
     .cfg_ack            (cfg_ack),
+    .cfg_nack           (cfg_nack),
     .seed_we            (seed_we),
     .seed_grp           (seed_grp),
     .seed_new           (seed_new),
@@ -311,7 +319,6 @@ module lpm_top
       .rst_n         (core_rst_n),
       .valid_e8      (valid_e8),
       .clear_done    (clear_done),
-      .enable        (cfg_enable[PART_GRP*n +: PART_GRP]),
       .gr_hit        (gr_hit[n]),
       .gr_err        (gr_err[n]),
       .gr_leaf       (gr_leaf[n]),
@@ -618,7 +625,11 @@ module lpm_top
     .cfg_seed           (cfg_seed),
     .cfg_req            (cfg_req),
     .cfg_req_grp        (cfg_req_grp),
+    .cfg_req_word       (cfg_req_word),
+    .cfg_req_data       (cfg_req_data),
+    .cfg_refuse         (cfg_refuse),
     .cfg_ack            (cfg_ack),
+    .cfg_nack           (cfg_nack),
     .seed_we            (seed_we),
     .seed_grp           (seed_grp),
     .seed_new           (seed_new),
