@@ -62,6 +62,15 @@ package lpm_tb_bench;
     // falls, while the fall passes the synchronizer into the pclk domain.
     localparam int APB_RESET_NOTICE = 3;
 
+    // Configuration writes raced with an INSERT: the register written, the
+    // write's start in clk cycles after the INSERT is queued, and the lead of
+    // the INSERT over the earliest write. The INSERT ends about 260 cycles
+    // after it is queued when lookups take 63 of 64 cycles.
+    localparam int RACE_BASE         = 0;
+    localparam int RACE_SEED         = 1;
+    localparam int RACE_LEAD         = 128;
+    localparam int RACE_OFFSETS [13] = '{-128, -64, -24, -8, 0, 8, 24, 56, 96, 144, 192, 256, 352};
+
     // waits in pclk and clk cycles
     localparam int APB_TIMEOUT    = 20000;
     localparam int WAIT_TIMEOUT   = 3000000;
@@ -75,7 +84,17 @@ logic [9:0]  tag;
       bit          loose;
       bit          error_allowed;
       bit          error_required;
+      bit          traced;
+      longint      issued;
     } expect_t;
+
+    // a traced result, with the expected results before and after the open window
+    typedef struct {
+      longint      issued;
+      result_t     seen;
+      result_t     earlier;
+      result_t     later;
+    } trace_t;
 
     typedef struct {
       logic [63:0] data;
@@ -153,6 +172,16 @@ logic [9:0]  tag;
 
     // APB
     bit            apb_lock           = 0;
+    longint        apb_start_cycle    = 0;
+    longint        apb_done_cycle     = 0;
+
+    // last command beat accepted
+    longint        last_beat_cycle    = 0;
+
+    // lookups and idle slots traced for one configuration write
+    bit            trace_on           = 0;
+    trace_t        trace_results [$];
+    longint        trace_idle [$];
 
     // expected counters
     int            inserts_done       = 0;
@@ -343,7 +372,8 @@ endfunction
       beat = upd_queue.pop_front();
       upd_taken = 1'b1;
       if (beat.last) begin
-        upd_gap = upd_gap_max > 0 ? $urandom_range(0, upd_gap_max) : 0;
+        upd_gap         = upd_gap_max > 0 ? $urandom_range(0, upd_gap_max) : 0;
+        last_beat_cycle = cycle;
       end
       if (!beat.first) begin
         return;
@@ -405,7 +435,11 @@ endfunction
         entry.loose          = sb.window == WINDOW_LOOSE && sb.covered(lk_key);
         entry.error_allowed  = error_allowed(lk_key);
         entry.error_required = error_keys.size() > 0 && error_required(lk_key);
+        entry.traced         = trace_on;
+        entry.issued         = cycle;
         lookups_issued++;
+      end else if (trace_on && cycle - release_cycle >= RELEASE_CYCLES) begin
+        trace_idle.push_back(cycle);
       end
       expect_pipe[cycle % 16] = entry;
     endfunction
@@ -451,6 +485,16 @@ if (!entry.valid) begin
         fail("rs_length or rs_nexthop not zero on a miss");
       end
       seen = {rs_hit, rs_length, rs_nexthop};
+      if (entry.traced) begin
+        trace_t traced;
+        traced.issued  = entry.issued;
+        traced.seen    = seen;
+        traced.earlier = entry.earlier;
+        traced.later   = entry.now;
+        trace_results.push_back(traced);
+        results_checked++;
+        return;
+      end
       if (entry.loose) begin
         results_loose++;
         return;
@@ -548,12 +592,13 @@ if (!entry.valid) begin
       end
 
       // setup phase
-      apb_start  = $realtime;
-      apb_sel    = 1'b1;
-      apb_enable = 1'b0;
-      apb_write  = write;
-      apb_addr   = address;
-      apb_wdata  = wdata;
+      apb_start       = $realtime;
+      apb_start_cycle = cycle;
+      apb_sel         = 1'b1;
+      apb_enable      = 1'b0;
+      apb_write       = write;
+      apb_addr        = address;
+      apb_wdata       = wdata;
       @(negedge clocks.pclk);
 
       // access phase
@@ -568,9 +613,10 @@ if (!entry.valid) begin
             break;
           end
           if (apb_ready === 1'b1) begin
-            apb_done = $realtime;
-            rdata    = apb_rdata;
-            slverr   = apb_slverr;
+            apb_done       = $realtime;
+            apb_done_cycle = cycle;
+            rdata          = apb_rdata;
+            slverr         = apb_slverr;
             if ($isunknown(apb_slverr) || (!write && $isunknown(apb_rdata))) begin
               fail($sformatf("APB %s of %03h completes with unknown data or slverr", write ? "write" : "read", address));
             end
@@ -2118,6 +2164,357 @@ seed_readback[group][table_index] = readback[table_index];
     endtask
 
     // ========================================================================
+    // Configuration writes against commands and lookups
+    // ========================================================================
+    // tracing of lookups and idle slots
+    function void trace_set(bit on);
+      trace_on = on;
+      if (on) begin
+        trace_results.delete();
+        trace_idle.delete();
+      end
+    endfunction
+
+    // One INSERT into a disabled empty group, raced by a write of its base or
+    // of seed 0 that starts on the bus offset cycles after the INSERT is
+    // queued. A write that starts after the INSERT's last beat must wait for
+    // it and is then refused. An earlier one may land on either side, and the
+    // model follows the design's choice.
+    task race_trial(input int kind, input int group, input logic [35:0] masked, input int run,
+                    input logic [15:0] nexthop, input int offset, input int other_base, output bit taken,
+                    output bit late);
+      logic [11:0] address;
+      logic [31:0] earlier;
+      logic [31:0] written;
+      logic [31:0] readback;
+      logic [31:0] mask;
+      logic [31:0] unused;
+      bit          slverr;
+      bit          aborted;
+      int          waits;
+      int          result;
+      int          base;
+      int          saved [3];
+      longint      start;
+      bit [41:0]   route;
+      bit [41:0]   keys [$];
+      entry_t      entry;
+      string       what;
+
+      base = sw.base[group];
+      if (kind == RACE_BASE) begin
+        address = group_reg(group, GROUP_CTRL);
+        mask    = 32'h0000_3FFF;
+        earlier = ctrl_value(base, 1, 1'b0);
+        written = ctrl_value(other_base, 1, 1'b0);
+        what    = $sformatf("base write at offset %0d", offset);
+      end else begin
+        address = group_reg(group, GROUP_SEED);
+        mask    = 32'hFFFF_FFFF;
+        earlier = sw.seed[group][0][31:0];
+        written = earlier ^ ($urandom() | 32'h1);
+        what    = $sformatf("seed write at offset %0d", offset);
+      end
+      entry        = '0;
+      entry.masked = masked;
+      entry.slot   = 10'(sw.slot_take(group, -1));
+      entry.bitmap = 8'h01;
+      entry.leaf   = 13'(sw.runs[run].base);
+      entry.run    = run;
+
+      // INSERT and write under lookups in 63 of 64 cycles, from one phase of the idle slots
+      saved = '{lk_mode, lk_density, lk_round_robin};
+      lookups_set(LK_PATTERN, lk_density, lk_round_robin);
+      cycles(64 - int'(cycle % 64));
+      fork
+        begin
+          cycles(RACE_LEAD);
+          command_push(beat_entry(OP_INSERT, group, int'(entry.slot), masked), beat_pointer(entry.bitmap, entry.leaf),
+                       2, WINDOW_NONE);
+        end
+        begin
+          cycles(RACE_LEAD + offset);
+          apb_transfer(1'b1, address, written, unused, slverr, waits, aborted);
+          start = apb_start_cycle;
+        end
+      join
+      command_done(result);
+      lookups_set(saved[0], saved[1], saved[2]);
+      if (result == RESULT_DONE) begin
+        inserts_done++;
+      end else begin
+        fail($sformatf("%s: INSERT of %09h into group %0d: last_result %0d", what, masked, group, result));
+      end
+      if (aborted) begin
+        fail($sformatf("%s: APB write of %03h aborted", what, address));
+      end
+      taken = !slverr && !aborted;
+      late  = start > last_beat_cycle;
+      if (taken && late) begin
+        fail($sformatf("%s: write of %08h to %03h started %0d cycles after the INSERT's last beat and was not refused",
+                       what, written, address, start - last_beat_cycle));
+      end
+      reg_read(address, readback);
+      if (taken && (readback & mask) !== written) begin
+        fail($sformatf("%s: %03h reads %08h after a write of %08h that was taken", what, address, readback, written));
+      end
+      if (!taken && (readback & mask) !== earlier) begin
+        fail($sformatf("%s: %03h reads %08h after a write of %08h refused with apb_slverr, was %08h", what, address,
+                       readback, written, earlier));
+      end
+      reg_expect(group_reg(group, GROUP_ENTRIES), 1, {what, ": GROUP_ENTRIES"});
+
+      // the model follows the order that the design chose
+      if (taken && kind == RACE_BASE) begin
+        sw.base[group] = other_base;
+      end
+      if (taken && kind == RACE_SEED) begin
+        sw.seed[group][0][31:0] = written;
+      end
+      sw.entry_store(group, entry);
+      sw.degrees_recount(group);
+      route = route_key(masked[35:32], masked[31:0], sw.base[group]);
+      sw.route_set(route, nexthop);
+      keys.push_back(route);
+
+      // every lookup of the key hits with the final base and seeds
+      sw.enabled[group] = 1'b1;
+      group_switch(group, 1'b1, keys);
+      for (int count = 0; count < 4; count++) begin
+        lk_queue.push_back({masked[35:32], masked[31:0] | ($urandom() & ~prefix_mask(sw.base[group]))});
+      end
+      lookups_drain();
+      group_switch(group, 1'b0, keys);
+      sw.enabled[group] = 1'b0;
+
+      // back to an empty group with the first base and seeds
+      command_expect(beat_entry(OP_DELETE, group, int'(entry.slot), masked), '0, 1, RESULT_DONE, {what, ": DELETE"});
+      sw.entry_remove(group, masked);
+      sw.route_remove(route);
+      if (taken) begin
+        reg_write(address, earlier);
+        sw.base[group]          = base;
+        sw.seed[group][0][31:0] = earlier;
+      end
+      sw.degrees_recount(group);
+    endtask
+
+    // writes of one kind at every offset of the sweep, each trial with a new key
+    task race_series(input int kind, input int group, input int base, input int other_base);
+      logic [35:0] seeds [3];
+      logic [15:0] nexthop;
+      plan_t       plan;
+      bit          fresh;
+      bit          taken;
+      bit          late;
+      int          run;
+      int          result;
+      int          count;
+      int          lowest;
+      int          late_count;
+      string       taken_at;
+
+      // disabled and empty, with known seeds
+      for (int table_index = 0; table_index < 3; table_index++) begin
+        seeds[table_index] = {4'($urandom()), 32'($urandom())};
+      end
+      seeds_write(group, seeds);
+      reg_write(group_reg(group, GROUP_CTRL), ctrl_value(base, 1, 1'b0));
+      for (int table_index = 0; table_index < 3; table_index++) begin
+        sw.seed[group][table_index]       = seeds[table_index];
+        seed_readback[group][table_index] = seeds[table_index];
+      end
+      sw.base[group]        = base;
+      sw.stride[group]      = 1;
+      sw.enabled[group]     = 1'b0;
+      sw.seeds_known[group] = 1'b1;
+      sw.degrees_recount(group);
+
+      // one leaf shared by every trial
+      nexthop       = 16'h5A00 + 16'(group);
+      plan          = '0;
+      plan.bitmap   = 8'h01;
+      plan.count    = 1;
+      plan.words[0] = leaf_word(0, nexthop);
+      run           = sw.run_take(plan, fresh);
+      if (run == 0) begin
+        fail("bench: no leaf left for the configuration races");
+        return;
+      end
+      if (fresh) begin
+        leaf_write(sw.runs[run].base, plan.words[0]);
+        command_done(result);
+      end
+
+      // keys legal at both bases
+      lowest     = base < other_base ? base : other_base;
+      late_count = 0;
+      taken_at   = "";
+      foreach (RACE_OFFSETS[index]) begin
+        logic [35:0] masked;
+        masked = {random_vrf(), 32'($urandom()) & prefix_mask(lowest)};
+        race_trial(kind, group, masked, run, nexthop, RACE_OFFSETS[index], other_base, taken, late);
+        late_count += int'(late);
+        if (taken) begin
+          taken_at = {taken_at, $sformatf(" %0d", RACE_OFFSETS[index])};
+        end
+      end
+      sw.run_release(run);
+      rebuilds_sample(count);
+      if (count != rebuilds_known) begin
+        fail($sformatf("configuration races in group %0d: REBUILDS moved by %0d", group, count - rebuilds_known));
+        rebuilds_known = count;
+      end
+      reg_expect(group_reg(group, GROUP_ENTRIES), 0, "GROUP_ENTRIES after the configuration races");
+      note($sformatf("R10: %s writes to group %0d at %0d offsets of an INSERT, %0d after its last beat, taken at%s",
+                     kind == RACE_BASE ? "base" : "seed", group, $size(RACE_OFFSETS), late_count,
+                     taken_at == "" ? " none" : taken_at));
+    endtask
+
+    // Judges the traced results against one write that started on the bus in
+    // cycle start and completed in cycle done. A lookup issued before the first
+    // idle slot after start sees the state before the write, one issued after
+    // done the state after it, and in between the results change once, across
+    // an idle slot.
+    function void trace_judge(string what, longint start, longint done, output longint first_idle,
+                              output longint last_old, output longint first_new);
+      int wrong;
+      int old_count;
+      int new_count;
+      bit between;
+      first_idle = -1;
+      last_old   = -1;
+      first_new  = -1;
+      wrong      = 0;
+      old_count  = 0;
+      new_count  = 0;
+      foreach (trace_idle[index]) begin
+        if (trace_idle[index] > start) begin
+          first_idle = trace_idle[index];
+          break;
+        end
+      end
+      if (first_idle < 0) begin
+        fail($sformatf("bench: %s: no idle slot traced after the write started", what));
+        return;
+      end
+      foreach (trace_results[index]) begin
+        trace_t traced;
+        bit     old_seen;
+        bit     new_seen;
+        string  expected;
+        traced   = trace_results[index];
+        old_seen = traced.seen === traced.earlier;
+        new_seen = traced.seen === traced.later;
+        if (traced.earlier == traced.later) begin
+          if (new_seen) begin
+            continue;
+          end
+          old_seen = 1'b0;
+          expected = result_text(traced.later);
+        end else if (traced.issued < first_idle) begin
+          new_seen = 1'b0;
+          expected = $sformatf("%s, as it comes before the first idle slot after the write started (cycle %0d)",
+                               result_text(traced.earlier), first_idle);
+        end else if (traced.issued > done) begin
+          old_seen = 1'b0;
+          expected = $sformatf("%s, as it comes after the write completed (cycle %0d)", result_text(traced.later),
+                               done);
+        end else if (first_new >= 0) begin
+          old_seen = 1'b0;
+          expected = $sformatf("%s, as the lookup of cycle %0d saw it", result_text(traced.later), first_new);
+        end else begin
+          expected = $sformatf("%s or %s", result_text(traced.earlier), result_text(traced.later));
+        end
+        if (old_seen) begin
+          last_old = traced.issued;
+          old_count++;
+        end else if (new_seen) begin
+          if (first_new < 0) begin
+            first_new = traced.issued;
+          end
+          new_count++;
+        end else begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("%s: lookup issued in cycle %0d: %s, expected %s", what, traced.issued,
+                           result_text(traced.seen), expected));
+          end
+        end
+      end
+      if (wrong > 4) begin
+        fail($sformatf("%s: %0d lookups wrong in all", what, wrong));
+      end
+      if (old_count == 0 || new_count == 0) begin
+        fail($sformatf("%s: %0d lookups saw the state before the write and %0d the state after it", what, old_count,
+                       new_count));
+        return;
+      end
+      between = 1'b0;
+      foreach (trace_idle[index]) begin
+        if (trace_idle[index] > last_old && trace_idle[index] < first_new) begin
+          between = 1'b1;
+        end
+      end
+      if (!between) begin
+        fail($sformatf("%s: the result changed between the lookups of cycles %0d and %0d, with no idle slot between",
+                       what, last_old, first_new));
+      end
+    endfunction
+
+    // GROUP_CTRL written under lookups of one route in 63 of 64 cycles
+    task switch_under_lookups(input int group, input bit enable, input bit [41:0] route);
+      logic [31:0] unused;
+      bit          slverr;
+      bit          aborted;
+      int          waits;
+      int          length;
+      longint      start;
+      longint      done;
+      longint      first_idle;
+      longint      last_old;
+      longint      first_new;
+      int          saved [3];
+      string       what;
+
+      what   = $sformatf("disable of group %0d under lookups", group);
+      length = int'(route[41:36]);
+      if (enable) begin
+        what = $sformatf("enable of group %0d under lookups", group);
+      end
+      if (sb.window != WINDOW_NONE) begin
+        fail("bench: group switched inside an open window");
+      end
+      lk_queue.delete();
+      for (int count = 0; count < 640; count++) begin
+        lk_queue.push_back({route[35:32], (route[31:0] & prefix_mask(length)) | ($urandom() & ~prefix_mask(length))});
+      end
+      sb.set(route[35:32], route[31:0], length, enable, sw.routes[route]);
+      sb.window = WINDOW_CONFIG;
+      trace_set(1'b1);
+      saved = '{lk_mode, lk_density, lk_round_robin};
+      lookups_set(LK_PATTERN, lk_density, lk_round_robin);
+      cycles(96 + $urandom_range(0, 63));
+      apb_transfer(1'b1, group_reg(group, GROUP_CTRL), ctrl_value(sw.base[group], sw.stride[group], enable), unused,
+                   slverr, waits, aborted);
+      start = apb_start_cycle;
+      done  = apb_done_cycle;
+      cycles(96);
+      trace_set(1'b0);
+      lookups_set(saved[0], saved[1], saved[2]);
+      lk_queue.delete();
+      cycles(LATENCY + 3);
+      sb.settle();
+      sw.enabled[group] = enable;
+      if (slverr || aborted) begin
+        fail($sformatf("%s: slverr %0d aborted %0d", what, slverr, aborted));
+      end
+      trace_judge(what, start, done, first_idle, last_old, first_new);
+      note($sformatf("R10: %s: write from cycle %0d to %0d, first idle slot %0d, last old result %0d, first new %0d",
+                     what, start, done, first_idle, last_old, first_new));
+    endtask
+
+    // ========================================================================
     // Test: design-review cases R4, R5, R8, R10 and R11
     // ========================================================================
     task test_review();
@@ -2341,6 +2738,29 @@ seed_readback[group][table_index] = readback[table_index];
           end
         end
       end
+
+      // R10: a group disabled and enabled again under lookups of its route
+      begin
+        logic [3:0]  vrf;
+        logic [31:0] address;
+        bit [41:0]   route;
+        configure_group(9, 28, 2);
+        vrf     = random_vrf();
+        address = $urandom() & prefix_mask(29);
+        route_add(vrf, address, 29, 16'h1234, status);
+        if (status != 0) begin
+          fail("bench: the route for the switch under lookups was not installed");
+        end
+        route = route_key(vrf, address, 29);
+        switch_under_lookups(9, 1'b0, route);
+        switch_under_lookups(9, 1'b1, route);
+        route_delete(vrf, address, 29, status);
+        lookup_all_routes();
+      end
+
+      // R10: base and seed writes raced with an INSERT into the same group
+      race_series(RACE_BASE, 6, 20, 18);
+      race_series(RACE_SEED, 7, 22, 22);
 
       // R11: one forced reseed of a loaded group
       begin
