@@ -71,6 +71,14 @@ package lpm_tb_bench;
     localparam int RACE_LEAD         = 128;
     localparam int RACE_OFFSETS [13] = '{-128, -64, -24, -8, 0, 8, 24, 56, 96, 144, 192, 256, 352};
 
+    // Probes of a forced rebuild: none, or a GROUP_CTRL or seed write that waits
+    // for the rebuild. A write judged at once completes within PROBE_QUICK pclk
+    // cycles, against about a thousand for a rebuild.
+    localparam int PROBE_NONE  = 0;
+    localparam int PROBE_CTRL  = 1;
+    localparam int PROBE_SEED  = 2;
+    localparam int PROBE_QUICK = 16;
+
     // waits in pclk and clk cycles
     localparam int APB_TIMEOUT    = 20000;
     localparam int WAIT_TIMEOUT   = 3000000;
@@ -1850,21 +1858,25 @@ seed_readback[group][table_index] = readback[table_index];
     // ========================================================================
     // Test: rebuilds under lookups
     // ========================================================================
-    task forced_rebuild(input int group, input bit probe);
+    task forced_rebuild(input int group, input int probe);
       int          result;
       int          count;
       int          earlier;
       logic [31:0] status;
       logic [31:0] value;
+      logic [31:0] seed_written;
+      logic [31:0] seed_after;
       bit          seen;
-      bit          refused_checked;
+      bit          probe_checked;
+      bit          seed_judged;
       rebuilds_sample(earlier);
       reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_ABANDON);
       command_push(beat_simple(OP_REBUILD, group), '0, 1, WINDOW_NONE);
       wait_beats_sent();
-      seen            = 1'b0;
-      refused_checked = 1'b0;
-      while (probe) begin
+      seen          = 1'b0;
+      probe_checked = 1'b0;
+      seed_judged   = 1'b0;
+      while (probe != PROBE_NONE) begin
         reg_read(REG_STATUS, status);
         if (status[1] !== 1'b1) begin
           break;
@@ -1874,20 +1886,8 @@ seed_readback[group][table_index] = readback[table_index];
             fail($sformatf("STATUS rebuild group %0d, expected %0d", status[7:4], group));
           end
           seen = 1'b1;
-          if (!refused_checked) begin
-            logic [31:0] unused;
-            bit          slverr;
-            bit          aborted;
-            int          waits;
-            apb_transfer(1'b1, group_reg(group, GROUP_CTRL), ctrl_value(sw.base[group], sw.stride[group], 1'b1), unused,
-                         slverr, waits, aborted);
-            reg_read(REG_STATUS, value);
-            if (value[2] === 1'b1 && value[7:4] === 4'(group)) begin
-              refused_checked = 1'b1;
-              if (!slverr) begin
-                fail("a write to a group under rebuild was not refused");
-              end
-            end
+          if (!probe_checked) begin
+            rebuild_probe(group, probe, probe_checked, seed_judged, seed_written, seed_after);
           end
         end
         cycles(200);
@@ -1906,11 +1906,11 @@ seed_readback[group][table_index] = readback[table_index];
       end else begin
         irq_expect(IRQ_ABANDON, 1'b0, $sformatf("REBUILD of group %0d with a new index", group));
       end
-      if (probe && !seen) begin
+      if (probe != PROBE_NONE && !seen) begin
         fail("STATUS never showed the rebuild");
       end
-      if (probe && !refused_checked) begin
-        fail("the refusal of a write during the rebuild could not be checked");
+      if (probe != PROBE_NONE && !probe_checked) begin
+        fail("the writes during the rebuild could not be checked");
       end
       reg_read(REG_REBUILD_CYCLES, value);
       note($sformatf("forced rebuild of group %0d: %0d attempts, REBUILD_CYCLES %0d", group, count - earlier, value));
@@ -1918,6 +1918,97 @@ seed_readback[group][table_index] = readback[table_index];
         fail("REBUILD_CYCLES is zero after a rebuild");
       end
       seeds_refresh(group, result != RESULT_DONE);
+
+      // refused seed write against the seed that the rebuild left
+      if (seed_judged) begin
+        if (seed_after !== seed_readback[group][0][31:0]) begin
+          fail($sformatf("seed 0 of group %0d read %08h after the refused write and %08h after the REBUILD", group,
+                         seed_after, seed_readback[group][0][31:0]));
+        end
+        if (seed_after === seed_written) begin
+          fail($sformatf("seed 0 of group %0d took the value %08h of a write refused with apb_slverr", group,
+                         seed_written));
+        end
+      end
+    endtask
+
+    // Writes made while STATUS shows the rebuild of group. GROUP_ENTRIES is
+    // judged at once and refused. A GROUP_CTRL or seed write waits for the end
+    // of the rebuild and is then judged by the group's state alone, so its own
+    // base and stride are taken and a seed of an enabled or non-empty group is
+    // refused. Returns checked when the rebuild was still running after the
+    // first write, and seed_judged with the seed read after a seed write that
+    // was held.
+    task rebuild_probe(input int group, input int probe, output bit checked, output bit seed_judged,
+                       output logic [31:0] seed_written, output logic [31:0] seed_after);
+      logic [11:0] address;
+      logic [31:0] written;
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit          slverr;
+      bit          aborted;
+      int          entries_waits;
+      int          waits;
+      string       what;
+
+      checked      = 1'b0;
+      seed_judged  = 1'b0;
+      seed_written = '0;
+      seed_after   = '0;
+
+      // read-only register, judged at once
+      apb_transfer(1'b1, group_reg(group, GROUP_ENTRIES), ~32'(sw.entry_count[group]), unused, slverr, entries_waits,
+                   aborted);
+      reg_read(REG_STATUS, status);
+      if (aborted || entries_waits > PROBE_QUICK) begin
+        fail($sformatf("write to GROUP_ENTRIES(%0d) during the rebuild completed after %0d pclk cycles, aborted %0d",
+                       group, entries_waits, aborted));
+      end
+      if (status[2] !== 1'b1 || status[7:4] !== 4'(group)) begin
+        return;
+      end
+      checked = 1'b1;
+      if (!slverr) begin
+        fail($sformatf("write to GROUP_ENTRIES(%0d) during the rebuild was not refused with apb_slverr", group));
+      end
+      reg_expect(group_reg(group, GROUP_ENTRIES), sw.entry_count[group], "GROUP_ENTRIES after a refused write");
+
+      // configuration write held until the rebuild has ended
+      if (probe == PROBE_CTRL) begin
+        address = group_reg(group, GROUP_CTRL);
+        written = ctrl_value(sw.base[group], sw.stride[group], sw.enabled[group]);
+        what    = $sformatf("GROUP_CTRL(%0d) write of its own base and stride", group);
+      end else begin
+        address = group_reg(group, GROUP_SEED);
+        written = seed_readback[group][0][31:0] ^ ($urandom() | 32'h1);
+        what    = $sformatf("GROUP_SEED0_LO(%0d) write", group);
+      end
+      apb_transfer(1'b1, address, written, unused, slverr, waits, aborted);
+      reg_read(REG_STATUS, status);
+      if (aborted) begin
+        fail($sformatf("%s during the rebuild aborted", what));
+        return;
+      end
+      if (status[2] !== 1'b0) begin
+        fail($sformatf("%s completed after %0d pclk cycles while the rebuild was still running", what, waits));
+      end
+      note($sformatf("rebuild of group %0d: GROUP_ENTRIES write answered after %0d pclk cycles, %s after %0d", group,
+                     entries_waits, what, waits));
+
+      // judged after the rebuild
+      if (probe == PROBE_CTRL) begin
+        if (slverr) begin
+          fail($sformatf("%s during the rebuild was refused with apb_slverr", what));
+        end
+        reg_expect(address, written, $sformatf("GROUP_CTRL(%0d) after its own value was written", group));
+      end else begin
+        if (!slverr) begin
+          fail($sformatf("%s during the rebuild was not refused with apb_slverr", what));
+        end
+        reg_read(address, seed_after);
+        seed_written = written;
+        seed_judged  = status[2] === 1'b0;
+      end
     endtask
 
     // keys placed on cells of the next rebuild attempt, inserted, then rebuilt by force
@@ -1949,7 +2040,7 @@ seed_readback[group][table_index] = readback[table_index];
       saved          = lk_round_robin;
       lk_round_robin = 90;
       focus_on(group);
-      forced_rebuild(group, 1'b0);
+      forced_rebuild(group, PROBE_NONE);
       focus_routes.delete();
       lk_round_robin = saved;
       if (rebuilds_known - count != attempts_expected) begin
@@ -2136,9 +2227,9 @@ seed_readback[group][table_index] = readback[table_index];
       // forced rebuilds with every key of the group looked up throughout
       lk_round_robin = 90;
       focus_on(group);
-      forced_rebuild(group, 1'b1);
+      forced_rebuild(group, PROBE_CTRL);
       lookup_all_routes();
-      forced_rebuild(group, 1'b1);
+      forced_rebuild(group, PROBE_CTRL);
       focus_routes.delete();
       lookup_all_routes();
 
@@ -2146,14 +2237,14 @@ seed_readback[group][table_index] = readback[table_index];
       for (int count = 0; count < 60; count++) begin
         route_delete_random(status);
       end
-      forced_rebuild(group, 1'b0);
+      forced_rebuild(group, PROBE_SEED);
       lookup_all_routes();
 
       // rebuilds of an empty group and of a group with one entry
       configure_group(7, 32, 1);
-      forced_rebuild(7, 1'b0);
+      forced_rebuild(7, PROBE_SEED);
       route_add(vrf_pool[0], $urandom(), 32, 16'h0777, status);
-      forced_rebuild(7, 1'b0);
+      forced_rebuild(7, PROBE_NONE);
       lookup_all_routes();
 
       lk_mode = LK_OFF;
@@ -2768,7 +2859,7 @@ seed_readback[group][table_index] = readback[table_index];
         logic [35:0] after [3];
         seeds_read(group_word, earlier);
         lk_round_robin = 90;
-        forced_rebuild(group_word, 1'b1);
+        forced_rebuild(group_word, PROBE_CTRL);
         seeds_read(group_word, after);
         note($sformatf("seed 0 of group %0d: %09h before the rebuild, %09h after", group_word, earlier[0], after[0]));
         lk_round_robin = 30;
@@ -3147,7 +3238,7 @@ seed_readback[group][table_index] = readback[table_index];
       lk_round_robin = 90;
       ecc_read(CLASS_SCRATCH, corrected, uncorrectable, address, syndrome);
       ecc_arm(CLASS_SCRATCH, 1'b0);
-      forced_rebuild(group, 1'b0);
+      forced_rebuild(group, PROBE_NONE);
       ecc_disarmed("rebuild cell single");
       ecc_counts_expect(CLASS_SCRATCH, corrected, uncorrectable, 1, 1000000, 0, 0, SYNDROME_SINGLE_SCRATCH, 1'b0, '0, '0,
                         '0, "rebuild cell single error");
