@@ -42,7 +42,11 @@ module tb_setup;
   logic [GROUPS-1:0][2:0][KEY_W-1:0] cfg_seed;
   logic                              cfg_req;
   logic [3:0]                        cfg_req_grp;
+  logic [2:0]                        cfg_req_word;
+  logic [31:0]                       cfg_req_data;
+  logic                              cfg_refuse;
   logic                              cfg_ack;
+  logic                              cfg_nack;
   logic                              seed_we;
   logic [3:0]                        seed_grp;
   logic [2:0][KEY_W-1:0]             seed_new;
@@ -258,6 +262,16 @@ module tb_setup;
   int            count_fail_peel;
   int            rebuild_cycle_count;
 
+  // configuration push of the register model, with its CFG_WRITEs and the
+  // end of the last command (the cycle in which busy fell)
+  bit            push_open;
+  int            push_writes;
+  int            push_group_writes;
+  longint        push_write_cycle;
+  longint        push_answer_cycle;
+  bit            busy_before;
+  longint        command_end_cycle;
+
   // probes into the rebuild
   int            forward_hits;
   int            peel_log_count;
@@ -448,8 +462,60 @@ module tb_setup;
   bit reset_seen = 0;
   always @(negedge rst_n) reset_seen = 1;
 
+  // Refusal rules of the registers for a write of group word 0 to 6, on
+  // their own configuration and the unit's entry counts.
+  function automatic bit register_refuse(int g, logic [2:0] word, logic [31:0] data);
+    bit live;
+    if (g < 0 || g >= GROUPS) return 0;
+    live = cfg_enable[g] || (entries[g] != 0);
+    if (rebuilding && (int'(rebuild_grp) == g)) return 1;
+    if (word != 3'd0) return live;
+    if (live && ((data[13:8] != cfg_base[g]) || (data[5:4] != cfg_stride[g]))) return 1;
+    return int'(data[13:8]) + int'(data[5:4]) > 32;
+  endfunction
+
+  // the registers' group configuration with one word written, laid out as
+  // the CFG_WRITE data
+  function automatic logic [116:0] merged_config(int g, logic [2:0] word, logic [31:0] data);
+    logic        enable;
+    logic [1:0]  stride;
+    logic [5:0]  base;
+    logic [35:0] seed [3];
+    int          t;
+    enable = cfg_enable[g];
+    stride = cfg_stride[g];
+    base   = cfg_base[g];
+    for (int i = 0; i < 3; i++) seed[i] = cfg_seed[g][i];
+    t = (int'(word) - 1) / 2;
+    case (word)
+      3'd0: begin
+        enable = data[0];
+        stride = data[5:4];
+        base   = data[13:8];
+      end
+      3'd1, 3'd3, 3'd5: seed[t][31:0]  = data;
+      3'd2, 3'd4, 3'd6: seed[t][35:32] = data[3:0];
+      default: begin
+      end
+    endcase
+    return {seed[2], seed[1], seed[0], base, stride, enable};
+  endfunction
+
+  // The verdict is registered, so it is a cycle old, and the group's
+  // registers change only with the acknowledge.
   always @(posedge clk) begin
+    logic [116:0] merged;
+    cfg_refuse <= register_refuse(int'(cfg_req_grp), cfg_req_word, cfg_req_data);
     if (rst_n) begin
+      if (cfg_ack) begin
+        merged = merged_config(int'(cfg_req_grp), cfg_req_word, cfg_req_data);
+        cfg_enable[cfg_req_grp]  <= merged[0];
+        cfg_stride[cfg_req_grp]  <= merged[2:1];
+        cfg_base[cfg_req_grp]    <= merged[8:3];
+        cfg_seed[cfg_req_grp][0] <= merged[44:9];
+        cfg_seed[cfg_req_grp][1] <= merged[80:45];
+        cfg_seed[cfg_req_grp][2] <= merged[116:81];
+      end
       if (seed_we) begin
         cfg_seed[seed_grp] <= seed_new;
         count_seed_write++;
@@ -497,7 +563,7 @@ module tb_setup;
       end
 
       // control outputs and status
-      if (reset_seen && $isunknown({upd_ready, op_valid, sh_valid, cfg_ack, seed_we, busy,
+      if (reset_seen && $isunknown({upd_ready, op_valid, sh_valid, cfg_ack, cfg_nack, seed_we, busy,
                                     rebuilding, last_result, ev_fence, ev_insert, ev_reject,
                                     ev_rebuild_start, ev_rebuild_abandon, ev_rebuild_done,
                                     ecc_valid, inject_done, rd_valid})) begin
@@ -518,6 +584,67 @@ module tb_setup;
       end
       if (dut.u_rebuild.u_writeback.switch_fire) begin
         last_switch_cycle = cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Push monitor
+  // ==========================================================================
+
+  // Every CFG_WRITE belongs to the push in progress or, while its group is
+  // rebuilt, to the rebuild's switch. A push's CFG_WRITE carries the
+  // registers' configuration merged with the written word, and its answer
+  // comes one cycle after it. Samples are those of the cycle that just ended.
+  always @(posedge clk) begin
+    int g;
+    if (!rst_n) begin
+      push_open   = 0;
+      busy_before = 0;
+    end else begin
+      if (busy_before && !busy) command_end_cycle = cycle;
+      busy_before = busy;
+
+      if (cfg_req && !push_open) begin
+        push_open         = 1;
+        push_writes       = 0;
+        push_group_writes = 0;
+        push_write_cycle  = -1;
+        push_answer_cycle = -1;
+      end
+
+      if (op_valid && !op_leaf) begin
+        g = int'(op_part) * 3 + int'(op_grp);
+        if (op_code == OP_CFG_WRITE) begin
+          if (rebuilding && (int'(rebuild_grp) == g)) begin
+            if (push_open && (g == int'(cfg_req_grp))) push_group_writes++;
+          end else if (!push_open || (g != int'(cfg_req_grp))) begin
+            fail($sformatf("CFG_WRITE for group %0d without a push", g));
+          end else begin
+            push_writes++;
+            push_group_writes++;
+            push_write_cycle = cycle;
+            if (op_wdata[116:0] !== merged_config(g, cfg_req_word, cfg_req_data)) begin
+              fail($sformatf("CFG_WRITE of a push of word %0d data %h to group %0d: %h, expected %h",
+                             cfg_req_word, cfg_req_data, g, op_wdata[116:0],
+                             merged_config(g, cfg_req_word, cfg_req_data)));
+            end
+          end
+        end else if (cfg_ack && (g == int'(cfg_req_grp))) begin
+          fail($sformatf("table operation for group %0d in the cycle of its push's acknowledge", g));
+        end
+      end
+
+      if (cfg_ack || cfg_nack) begin
+        if (!push_open) fail("push answer without a request");
+        if (cfg_ack && cfg_nack) fail("push both acknowledged and refused");
+        if (cfg_ack && ((push_writes != 1) || (push_write_cycle != cycle - 1))) begin
+          fail($sformatf("acknowledge after %0d CFG_WRITEs, the last at cycle %0d",
+                         push_writes, push_write_cycle));
+        end
+        if (cfg_nack && (push_writes != 0)) fail("refused push issued a CFG_WRITE");
+        push_answer_cycle = cycle;
+        push_open         = 0;
       end
     end
   end
@@ -583,26 +710,56 @@ module tb_setup;
     send_beats(beats);
   endtask
 
-  task automatic push_config(int g);
-    cfg_req     <= 1'b1;
-    cfg_req_grp <= 4'(g);
+  // A push as the registers make it, with group, word and data held until
+  // the answer.
+  task automatic push(int g, logic [2:0] word, logic [31:0] data, output bit accepted);
+    cfg_req      <= 1'b1;
+    cfg_req_grp  <= 4'(g);
+    cfg_req_word <= word;
+    cfg_req_data <= data;
     @(posedge clk);
-    while (!cfg_ack) @(posedge clk);
+    while (!(cfg_ack || cfg_nack)) @(posedge clk);
+    accepted = cfg_ack;
     cfg_req <= 1'b0;
     @(posedge clk);
   endtask
 
+  task automatic push_expect(int g, logic [2:0] word, logic [31:0] data, bit accept, string label);
+    bit accepted;
+    push(g, word, data, accepted);
+    if (accepted != accept) begin
+      fail($sformatf("%s: push of word %0d to group %0d %s", label, word, g,
+                     accepted ? "accepted" : "refused"));
+    end
+  endtask
+
+  function automatic logic [31:0] control_word(bit enable, int base, int stride);
+    return {18'd0, 6'(base), 2'd0, 2'(stride - 1), 3'd0, enable};
+  endfunction
+
+  // The group is disabled first, since its seeds and shape are refused
+  // while it is enabled.
   task automatic configure(int g, int base, int stride, logic [35:0] s0, logic [35:0] s1,
                            logic [35:0] s2);
-    cfg_enable[g]  <= 1'b1;
-    cfg_base[g]    <= 6'(base);
-    cfg_stride[g]  <= 2'(stride - 1);
-    cfg_seed[g][0] <= s0;
-    cfg_seed[g][1] <= s1;
-    cfg_seed[g][2] <= s2;
-    @(posedge clk);
-    push_config(g);
+    logic [35:0] seeds [3];
+    seeds = '{s0, s1, s2};
+    push_expect(g, 3'd0, control_word(0, cfg_base[g], int'(cfg_stride[g]) + 1), 1, "disable");
+    for (int t = 0; t < 3; t++) begin
+      push_expect(g, 3'(2 * t + 1), seeds[t][31:0], 1, "seed low");
+      push_expect(g, 3'(2 * t + 2), {28'd0, seeds[t][35:32]}, 1, "seed high");
+    end
+    push_expect(g, 3'd0, control_word(1, base, stride), 1, "enable");
     wait_cycles(80);
+  endtask
+
+  // the registers and the partition hold the same configuration
+  task automatic check_configuration(int g, string label);
+    wait_cycles(4);
+    if (part_enable[g] != cfg_enable[g] || part_base[g] != cfg_base[g] ||
+        part_stride[g] != cfg_stride[g] || part_seed[g][0] != cfg_seed[g][0] ||
+        part_seed[g][1] != cfg_seed[g][1] || part_seed[g][2] != cfg_seed[g][2]) begin
+      fail($sformatf("%s: registers and partition differ for group %0d", label, g));
+    end
   endtask
 
   // ==========================================================================
@@ -795,6 +952,8 @@ module tb_setup;
     clear_done    <= 1'b0;
     cfg_req       <= 1'b0;
     cfg_req_grp   <= '0;
+    cfg_req_word  <= '0;
+    cfg_req_data  <= '0;
     inject_armed  <= 1'b0;
     inject_class  <= '0;
     inject_double <= 1'b0;
@@ -1375,48 +1534,156 @@ module tb_setup;
     if (leaf_memory[5] !== (ref_encode(64'h1234_5678, 32, 6) ^ 39'h3)) fail("leaf injection");
   endtask
 
+  // table operation for the group in the slot that just ended
+  function automatic bit table_operation_for(int g);
+    return op_valid && !op_leaf && (op_code != OP_CFG_WRITE) && (int'(op_part) * 3 + int'(op_grp) == g);
+  endfunction
+
   // configuration pushes during a rebuild and during a command
   task automatic test_config_push();
-    int     c0;
-    longint ack_cycle;
-    longint end_cycle;
+    int          c0;
+    bit          accepted;
+    longint      end0;
+    longint      open_cycle;
+    longint      first_operation;
+    logic [35:0] seeds [3];
+    logic [35:0] key;
 
     $display("--- configuration pushes");
     idle_period = 64;
     preload(6, 300, 24);
     configure(6, 24, 1, 36'h0_1234_0000, 36'h0_5678_0000, 36'h0_9ABC_0000);
+    for (int t = 0; t < 3; t++) seeds[t] = cfg_seed[6][t];
+
+    // A push for another group is written during the rebuild. One for the
+    // rebuilt group, which the registers refuse while it is rebuilt, waits
+    // for the command and is merged with the new seeds.
+    end0 = command_end_cycle;
     fork
       command_rebuild(6);
       begin
         wait (rebuilding);
         wait_cycles(3000);
         c0 = cfg_writes_seen;
-        cfg_enable[7] <= 1'b1;
-        cfg_base[7]   <= 6'd16;
-        push_config(7);
+        push(7, 3'd0, control_word(1, 16, 1), accepted);
         wait_cycles(8);
+        if (!accepted) fail("push during a rebuild refused");
         if (cfg_writes_seen != c0 + 1) fail("push during a rebuild not written");
         if (!rebuilding) fail("push waited for the rebuild");
-        if (part_base[7] != 16) fail("pushed configuration");
+        if (part_base[7] != 16 || !part_enable[7]) fail("pushed configuration");
+        push(6, 3'd0, control_word(1, 24, 1), accepted);
       end
     join
+    $display("push for the rebuilt group answered at %0d, rebuild command done at %0d",
+             push_answer_cycle, command_end_cycle);
+    if (!accepted) fail("push after the rebuild refused");
+    if (command_end_cycle == end0 || push_answer_cycle <= command_end_cycle) begin
+      fail("push for the rebuilt group answered before the command finished");
+    end
+    if (push_group_writes != 2) begin
+      fail($sformatf("%0d CFG_WRITEs for the rebuilt group, not its switch and the push", push_group_writes));
+    end
+    if (cfg_seed[6][0] == seeds[0]) fail("rebuild kept its seeds");
+    check_configuration(6, "push after a rebuild");
     check_group(6, "rebuild with a push", 0, 0);
 
     // a push for the group of a command waits for the command
+    end0 = command_end_cycle;
     fork
-      begin
-        command_insert(6, 1000, 36'h9_0B0C_0D00, 1, 1);
-        end_cycle = cycle;
-      end
+      command_insert(6, 1000, 36'h9_0B0C_0D00, 1, 1);
       begin
         wait (dut.u_command.active);
         wait_cycles(10);
-        push_config(6);
-        ack_cycle = cycle;
+        push(6, 3'd0, control_word(1, 24, 1), accepted);
       end
     join
-    $display("push acknowledged at %0d, insert done at %0d", ack_cycle, end_cycle);
-    if (ack_cycle < end_cycle - 8) fail("push for the command's group did not wait");
+    $display("push acknowledged at %0d, insert done at %0d", push_answer_cycle, command_end_cycle);
+    if (!accepted) fail("push after an insert refused");
+    if (command_end_cycle == end0 || push_answer_cycle <= command_end_cycle) begin
+      fail("push for the command's group did not wait");
+    end
+
+    // refused seed, base and shape pushes
+    wait_cycles(4);
+    c0 = cfg_writes_seen;
+    seeds[0] = cfg_seed[6][0];
+    push_expect(6, 3'd1, 32'h0BAD_5EED, 0, "seed of a live group");
+    push_expect(6, 3'd0, control_word(1, 20, 1), 0, "base of a live group");
+    push_expect(11, 3'd0, control_word(0, 32, 2), 0, "base 32 with stride 2");
+    wait_cycles(8);
+    if (cfg_writes_seen != c0) fail("refused pushes written");
+    if (cfg_seed[6][0] != seeds[0] || cfg_base[6] != 24 || cfg_base[11] != 0) begin
+      fail("refused pushes changed the registers");
+    end
+    check_configuration(6, "refused pushes");
+    check_configuration(11, "refused pushes");
+
+    // Bits outside the fields are dropped, and a high seed word leaves the
+    // low one as it is.
+    idle_period = 4;
+    push_expect(11, 3'd0, 32'hFFFF_D4EE, 1, "control with unlisted bits");
+    push_expect(11, 3'd3, 32'h1357_9BDF, 1, "seed 1 low");
+    push_expect(11, 3'd4, 32'h5A5A_5A5B, 1, "seed 1 high with unlisted bits");
+    if (cfg_enable[11] || cfg_base[11] != 20 || cfg_stride[11] != 2) fail("control word merged");
+    if (cfg_seed[11][1] != 36'hB_1357_9BDF || cfg_seed[11][0] != 0) fail("seed words merged");
+    check_configuration(11, "merged pushes");
+
+    // A command that arrives while a push is loaded waits until the
+    // registers hold it. No slot is idle until both wait, then every one is.
+    idle_period = 0;
+    key = 36'h2_ABCD_E000;
+    fork
+      push(11, 3'd1, 32'h2468_ACE1, accepted);
+      begin
+        wait_cycles(30);
+        command_insert(11, 77, key, 1, 5);
+      end
+      begin
+        wait_cycles(30);
+        wait (busy);
+        wait_cycles(30);
+        open_cycle  = cycle;
+        idle_period = 1;
+      end
+      begin
+        do @(posedge clk); while (!table_operation_for(11));
+        first_operation = cycle;
+      end
+    join
+    idle_period = 4;
+    $display("slots open at %0d, push answered at %0d, first operation of the insert at %0d",
+             open_cycle, push_answer_cycle, first_operation);
+    if (!accepted) fail("push before an insert refused");
+    if (push_answer_cycle <= open_cycle) fail("push answered without an idle slot");
+    if (first_operation <= push_answer_cycle) fail("insert operated before the registers held the push");
+    if (last_result != 0) fail("insert after a push");
+    if (cfg_seed[11][0] != 36'h0_2468_ACE1) fail("seed pushed before the insert");
+    check_configuration(11, "push before an insert");
+    check_group(11, "insert after a push");
+
+    // A push that waits for an INSERT into the empty group is refused once
+    // the INSERT has counted its entry.
+    command_delete(11, 77, key);
+    if (last_result != 0 || entries[11] != 0) fail("delete before the refused push");
+    end0     = command_end_cycle;
+    seeds[0] = cfg_seed[11][0];
+    c0       = cfg_writes_seen;
+    fork
+      command_insert(11, 78, key, 1, 6);
+      begin
+        do @(posedge clk); while (!table_operation_for(11));
+        push(11, 3'd1, 32'h1111_2222, accepted);
+      end
+    join
+    $display("push answered at %0d, insert done at %0d", push_answer_cycle, command_end_cycle);
+    if (accepted) fail("seed push accepted after the insert filled the group");
+    if (command_end_cycle == end0 || push_answer_cycle <= command_end_cycle) begin
+      fail("push judged before the insert finished");
+    end
+    if (cfg_writes_seen != c0) fail("push during an insert written");
+    if (entries[11] != 1 || cfg_seed[11][0] != seeds[0]) fail("registers after the refused push");
+    check_configuration(11, "push refused after an insert");
+    check_group(11, "insert with a refused push");
   endtask
 
   // core reset in the middle of a rebuild, then normal work

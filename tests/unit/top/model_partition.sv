@@ -102,8 +102,8 @@ module lpm_partition
         gg = 3 * part + g;
         for (int i = 0; i < ENTRIES; i++) begin
           if (entry_valid[gg][i] && ((e3_key & mask_of(model_base[gg])) == entry_key[gg][i])) begin
-            work.hit[g] = 1'b1;
-            work.err[g] = entry_err[gg][i];
+            work.hit[g] = part_enable[gg];
+            work.err[g] = part_enable[gg] && entry_err[gg][i];
             work.leaf[13*g +: 13] = entry_leaf[gg][i];
             if (entry_ecc[gg][i] != 0 && !work.ecc_valid) begin
               work.ecc_valid  = 1'b1;

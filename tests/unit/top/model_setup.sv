@@ -51,7 +51,11 @@ module lpm_setup
   input  logic [GROUPS-1:0][2:0][KEY_W-1:0] cfg_seed,
   input  logic                    cfg_req,
   input  logic [3:0]              cfg_req_grp,
+  input  logic [2:0]              cfg_req_word,
+  input  logic [31:0]             cfg_req_data,
+  input  logic                    cfg_refuse,
   output logic                    cfg_ack,
+  output logic                    cfg_nack,
 
   // new seeds at the end of a rebuild
   output logic                    seed_we,
@@ -155,29 +159,41 @@ module lpm_setup
   end
 
   // ------------------------------------------------------------------------
-  // configuration handshake: one acknowledge pulse per request
+  // configuration handshake: one answer pulse per request
   // ------------------------------------------------------------------------
+  // The request is judged after the delay and the memory clear, and never
+  // in its first cycle, since the registers' verdict is a cycle old.
   int cfg_count;
   bit cfg_served;
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack    <= 1'b0;
+      cfg_nack   <= 1'b0;
       cfg_count  <= 0;
       cfg_served <= 1'b0;
+      for (int g = 0; g < 12; g++) part_enable[g] = 1'b0;
     end else begin
-      cfg_ack <= 1'b0;
+      cfg_ack  <= 1'b0;
+      cfg_nack <= 1'b0;
       if (!cfg_req) begin
         cfg_served <= 1'b0;
         cfg_count  <= 0;
-      end else if (!cfg_served) begin
+      end else if (!cfg_served && clear_done) begin
         if (cfg_count == 0) begin
           cfg_requests++;
-          cfg_last_grp    = cfg_req_grp;
-          cfg_last_enable = cfg_enable[cfg_req_grp];
-          cfg_last_base   = cfg_base[cfg_req_grp];
+          cfg_last_grp  = cfg_req_grp;
+          cfg_last_word = cfg_req_word;
+          cfg_last_data = cfg_req_data;
         end
-        if (cfg_count >= cfg_delay) begin
-          cfg_ack    <= 1'b1;
+        if ((cfg_count >= cfg_delay) && (cfg_count >= 1)) begin
+          if (cfg_refuse) begin
+            cfg_nack <= 1'b1;
+            cfg_nacks++;
+          end else begin
+            cfg_ack <= 1'b1;
+            cfg_acks++;
+            if (cfg_req_word == 3'd0) part_enable[cfg_req_grp] = cfg_req_data[0];
+          end
           cfg_served <= 1'b1;
         end
         cfg_count <= cfg_count + 1;

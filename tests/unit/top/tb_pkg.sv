@@ -17,6 +17,10 @@ package tb_pkg;
   bit [1:0]    entry_ecc   [12][ENTRIES];
   bit [5:0]    model_base  [12];
 
+  // enable of each group as its partition holds it, written by the setup
+  // model's acknowledge of a GROUP_CTRL push
+  bit          part_enable [12];
+
   // partition model logs
   int          part_ops    [4];
   int          part_ops_in_lookup;
@@ -51,9 +55,11 @@ package tb_pkg;
   // setup model: configuration handshake
   int          cfg_delay = 3;
   int          cfg_requests;
+  int          cfg_acks;
+  int          cfg_nacks;
   bit [3:0]    cfg_last_grp;
-  bit          cfg_last_enable;
-  bit [5:0]    cfg_last_base;
+  bit [2:0]    cfg_last_word;
+  bit [31:0]   cfg_last_data;
 
   // setup model: status and event requests
   bit          status_busy;

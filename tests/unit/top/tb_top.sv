@@ -445,6 +445,8 @@ module tb_top;
   int        waits;
   bit        aborted;
   int        cfg_before;
+  int        acks_before;
+  int        nacks_before;
 
   task automatic build_table();
     int leaf_next;
@@ -544,10 +546,20 @@ module tb_top;
     end
     check(!err && rdata == 32'h4C50_4D01, $sformatf("ID %h err %0d", rdata, err));
     expect_read(12'h004, 32'h0, "STATUS during clear");
+
+    // A group write made during the clear ends after it. Lookups stop with
+    // the clear, so that none meets a group while it is being enabled.
+    fork
+      begin
+        wait (dut.clear_done);
+        traffic = 0;
+      end
+    join_none
+    check(dut.clear_done == 0, "first group write inside the clear");
     for (int g = 0; g < 12; g++) begin
       configure_group(g, group_on[g], group_bases[g], 2'd0);
+      if (g == 0) check(dut.clear_done == 1, "group write waited for the memory clear");
     end
-    check(dut.clear_done == 0, "configuration finished inside the clear");
     while (!dut.clear_done) @(negedge clk);
     wait_clk(2);
     check(clear_done_cycle - release_cycle >= 2048 && clear_done_cycle - release_cycle <= 2052,
@@ -591,13 +603,17 @@ module tb_top;
     end
 
     // group rules
-    cfg_before = cfg_requests;
+    cfg_before  = cfg_requests;
+    acks_before = cfg_acks;
     expect_write(12'h100 + 12'(32 * 6), {18'd0, 6'd25, 2'd0, 2'd3, 3'd0, 1'b0}, 0, "disabled empty group: new base");
-    check(cfg_requests == cfg_before + 1 && cfg_last_grp == 6 && cfg_last_base == 25,
+    check(cfg_requests == cfg_before + 1 && cfg_acks == acks_before + 1 && cfg_last_grp == 6 &&
+          cfg_last_word == 0 && cfg_last_data == {18'd0, 6'd25, 2'd0, 2'd3, 3'd0, 1'b0},
           "configuration request for the write");
     expect_read(12'h100 + 12'(32 * 6), {18'd0, 6'd25, 2'd0, 2'd3, 3'd0, 1'b0}, "group 6 control");
     expect_write(12'h104 + 12'(32 * 6), 32'hDEAD_BEEF, 0, "seed 0 low");
+    check(cfg_last_word == 1 && cfg_last_data == 32'hDEAD_BEEF, "request for seed 0 low");
     expect_write(12'h108 + 12'(32 * 6), 32'hFFFF_FFF5, 0, "seed 0 high");
+    check(cfg_last_word == 2 && cfg_last_data == 32'hFFFF_FFF5, "request for seed 0 high");
     expect_write(12'h10C + 12'(32 * 6), 32'h0123_4567, 0, "seed 1 low");
     expect_write(12'h110 + 12'(32 * 6), 32'h0000_0009, 0, "seed 1 high");
     expect_write(12'h114 + 12'(32 * 6), 32'h89AB_CDEF, 0, "seed 2 low");
@@ -607,30 +623,58 @@ module tb_top;
     expect_read(12'h118 + 12'(32 * 6), 32'hC, "seed 2 high");
     check(dut.cfg_seed[6][0] == 36'h5_DEAD_BEEF && dut.cfg_seed[6][1] == 36'h9_0123_4567 &&
           dut.cfg_seed[6][2] == 36'hC_89AB_CDEF, "seeds to the setup unit");
-    check(cfg_requests == cfg_before + 7, $sformatf("one request per accepted write: %0d", cfg_requests - cfg_before));
+    check(cfg_requests == cfg_before + 7 && cfg_acks == acks_before + 7,
+          $sformatf("one request per accepted write: %0d", cfg_requests - cfg_before));
     // restore group 6 (disabled, base 24)
     expect_write(12'h100 + 12'(32 * 6), {18'd0, 6'd24, 2'd0, 2'd0, 3'd0, 1'b0}, 0, "group 6 back");
 
-    // enabled group: shape and seeds refused, enable may change
-    cfg_before = cfg_requests;
-    expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd13, 2'd0, 2'd0, 3'd0, 1'b1}, 1, "enabled: new base");
-    expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd12, 2'd0, 2'd1, 3'd0, 1'b1}, 1, "enabled: new stride");
-    expect_write(12'h104 + 12'(32 * 1), 32'h1, 1, "enabled: seed");
-    expect_write(12'h118 + 12'(32 * 1), 32'h1, 1, "enabled: seed high");
-    check(cfg_requests == cfg_before, "no request for refused writes");
+    // Enabled group: shape and seeds refused, enable may change. A refused
+    // write reaches the setup unit with cfg_refuse high, ends in cfg_nack and
+    // leaves the group's registers as they were.
+    begin
+      bit             enable_before;
+      bit [5:0]       base_before;
+      bit [1:0]       stride_before;
+      bit [2:0][35:0] seed_before;
+      cfg_before    = cfg_requests;
+      acks_before   = cfg_acks;
+      nacks_before  = cfg_nacks;
+      enable_before = dut.cfg_enable[1];
+      base_before   = dut.cfg_base[1];
+      stride_before = dut.cfg_stride[1];
+      seed_before   = dut.cfg_seed[1];
+      expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd13, 2'd0, 2'd0, 3'd0, 1'b1}, 1, "enabled: new base");
+      expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd12, 2'd0, 2'd1, 3'd0, 1'b1}, 1, "enabled: new stride");
+      expect_write(12'h104 + 12'(32 * 1), 32'h1, 1, "enabled: seed");
+      expect_write(12'h118 + 12'(32 * 1), 32'h1, 1, "enabled: seed high");
+      check(cfg_requests == cfg_before + 4 && cfg_nacks == nacks_before + 4 && cfg_acks == acks_before,
+            $sformatf("refused writes: %0d requests, %0d refused, %0d acknowledged",
+                      cfg_requests - cfg_before, cfg_nacks - nacks_before, cfg_acks - acks_before));
+      check(dut.cfg_enable[1] == enable_before && dut.cfg_base[1] == base_before &&
+            dut.cfg_stride[1] == stride_before && dut.cfg_seed[1] == seed_before,
+            "refused writes leave the configuration to the setup unit unchanged");
+    end
     expect_read(12'h100 + 12'(32 * 1), {18'd0, 6'd12, 2'd0, 2'd0, 3'd0, 1'b1}, "group 1 unchanged");
     expect_read(12'h104 + 12'(32 * 1), 32'h0, "group 1 seed unchanged");
+    expect_read(12'h118 + 12'(32 * 1), 32'h0, "group 1 seed high unchanged");
     expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd12, 2'd0, 2'd0, 3'd0, 1'b0}, 0, "enabled: disable");
-    check(cfg_requests == cfg_before + 1 && cfg_last_enable == 0, "request for the disable");
+    check(cfg_requests == cfg_before + 5 && cfg_acks == acks_before + 1 && cfg_last_grp == 1 &&
+          cfg_last_word == 0 && cfg_last_data[0] == 0, "request for the disable");
     expect_write(12'h100 + 12'(32 * 1), {18'd0, 6'd12, 2'd0, 2'd0, 3'd0, 1'b1}, 0, "enable again");
 
     // non-empty disabled group
     status_entries[11] = 11'd5;
     wait_clk(3);
     expect_read(12'h11C + 12'(32 * 11), 32'd5, "GROUP_ENTRIES");
+    cfg_before   = cfg_requests;
+    nacks_before = cfg_nacks;
     expect_write(12'h11C + 12'(32 * 11), 32'd9, 0, "write to GROUP_ENTRIES ignored");
+    check(cfg_requests == cfg_before, "no request for a write to GROUP_ENTRIES");
     expect_write(12'h100 + 12'(32 * 11), {18'd0, 6'd31, 2'd0, 2'd0, 3'd0, 1'b0}, 1, "non-empty: new base");
     expect_write(12'h10C + 12'(32 * 11), 32'h1, 1, "non-empty: seed");
+    check(cfg_requests == cfg_before + 2 && cfg_nacks == nacks_before + 2, "non-empty: writes refused by the setup unit");
+    expect_read(12'h100 + 12'(32 * 11), {18'd0, 6'd32, 2'd0, 2'd0, 3'd0, 1'b0}, "non-empty: base unchanged");
+    expect_read(12'h10C + 12'(32 * 11), 32'h0, "non-empty: seed unchanged");
     expect_write(12'h100 + 12'(32 * 11), {18'd0, 6'd32, 2'd0, 2'd0, 3'd0, 1'b0}, 0, "non-empty: same shape");
     status_entries[11] = 11'd0;
 
@@ -641,20 +685,33 @@ module tb_top;
     status_last_result = 2'd2;
     wait_clk(3);
     expect_read(12'h004, {22'd0, 2'd2, 4'd10, 1'b0, 1'b1, 1'b1, 1'b1}, "STATUS rebuilding");
+    cfg_before   = cfg_requests;
+    acks_before  = cfg_acks;
+    nacks_before = cfg_nacks;
     expect_write(12'h100 + 12'(32 * 10), {18'd0, 6'd30, 2'd0, 2'd0, 3'd0, 1'b1}, 1, "rebuilding: same control");
+    check(cfg_requests == cfg_before + 1 && cfg_nacks == nacks_before + 1, "rebuilding: refused by the setup unit");
     expect_write(12'h11C + 12'(32 * 10), 32'd0, 1, "rebuilding: GROUP_ENTRIES");
+    check(cfg_requests == cfg_before + 1, "rebuilding: GROUP_ENTRIES refused without a request");
     expect_write(12'h100 + 12'(32 * 9), {18'd0, 6'd32, 2'd0, 2'd0, 3'd0, 1'b1}, 0, "other group while rebuilding");
+    check(cfg_acks == acks_before + 1, "other group acknowledged");
     seeds_from_rebuild();
     status_rebuilding  = 0;
     status_busy        = 0;
     status_last_result = 2'd0;
 
-    // the answer waits for the configuration acknowledge
+    // the answer and the register write wait for the configuration acknowledge
     cfg_delay = 400;
     @(negedge pclk);
-    apb(1, 12'h100 + 12'(32 * 6), {18'd0, 6'd24, 2'd0, 2'd0, 3'd0, 1'b0}, rdata, err, waits, aborted);
+    fork
+      apb(1, 12'h100 + 12'(32 * 6), {18'd0, 6'd22, 2'd0, 2'd0, 3'd0, 1'b0}, rdata, err, waits, aborted);
+      begin
+        wait_clk(300);
+        check(dut.cfg_req && dut.cfg_base[6] == 6'd24, "group register unchanged before the acknowledge");
+      end
+    join
     check(!err && waits * 2 * pclk_half >= 400 * 943,
           $sformatf("answer waited for the acknowledge: %0d pclk cycles", waits));
+    check(dut.cfg_base[6] == 6'd22, "group register written with the acknowledge");
     cfg_delay = 3;
 
     // injection control
