@@ -940,11 +940,14 @@ checks are listed in the following table.
    * - ``+test=rebuild``
      - directed and random full-group rebuilds with every key looked up
        during and after write-back, consecutive peels on one partner cell,
-       a forced reseed, a gathered count of 16
+       a forced reseed, a gathered count of 16, and register writes made
+       during a rebuild
    * - ``+test=review``
      - the failing cases of the design review: both halves of filter words,
        deletes of absent keys, back-to-back commands on one word,
-       configuration writes to live groups, abandoned inserts
+       configuration writes to live groups, base and seed writes raced with
+       an INSERT from before its first beat to after its end, a disable and
+       an enable under lookups in 63 of 64 cycles, abandoned inserts
    * - ``+test=ecc``
      - single and double errors injected into each memory class, logs,
        interrupt, aborts, repair by ENTRY and LEAF, scratch errors in
@@ -994,6 +997,13 @@ reset value is not observed (section 5.5).  Its reason is the cell-count
 record of release 1.0, in which the set/reset flops with their scan muxes,
 reset and scan-enable trees and tie cells took 11% of the top's cell area.
 The partition's RTL is unchanged.
+
+The RTL after release 1.1 changes the top's register block and setup unit
+so that a configuration write takes effect in its idle slot, after any
+command on its group (section 4.2).  Its reason is the review run's cases
+of base and seed writes raced with an INSERT and of a disable under
+lookups, which fail on the RTL of release 1.1.  The partition's RTL is
+unchanged.
 
 9.2 Release 1.0
 ---------------
