@@ -75,6 +75,8 @@ T26     top        GDS                          +19.9    0         +1.2      -- 
 T27     top        GDS                          +27.2    0         -2.2      --        0      8,300       `top_resets.rst`_
 T28     top        GDS, sign-off                +39.7    0         +5.2      --        0      8,141       `top_resets.rst`_
 T28B0   top        B0 ECO, GDS, sign-off        +39.7    0         +5.1      --        0      8,150       `top_resets.rst`_
+T29     top        GDS, sign-off                +51.5    0         +5.1      --        0      8,126       `config_writes.rst`_
+T29B0   top        B0 ECO, GDS                  +51.5    0         +5.1      --        0      8,133       `config_writes.rst`_
 ======  =========  ===========================  =======  ========  ========  ========  =====  ==========  ==============================
 
 P1 and P2 were made on the partition RTL of the first synthesis, T1 on a
@@ -109,6 +111,10 @@ stage's hold repair on the extracted wires, and P14B0 and T28B0 are their
 B0 ECOs (``top_resets.rst``).  P14B0b repairs the partition's B0 hold to
 3 ps beyond its uncertainty, not 5 ps; the top's ECO on its views gives
 T28B0 again.  Their timing is the layout tool's.
+T29 takes the RTL of commit 73f2a5a, whose configuration writes take
+effect in their idle slot (``config_writes.rst``), on P14's views, and
+T29B0 is its B0 ECO on P14B0b's views.  P14 and P14B0b rebuilt on that
+commit are unchanged.  Their timing is the layout tool's.
 P11, T24, P11B0 and T24B0b are the layouts of release 1.0, and P14, T28,
 P14B0b and T28B0 those of release 1.1.  A dash marks a figure that the run's
 reports did not keep, or that the run did not reach.
@@ -138,6 +144,7 @@ scratch (top)                   +83.4     +44.0
 .. _top_signoff.rst: top_signoff.rst
 .. _partition_b0.rst: partition_b0.rst
 .. _top_cells.rst: top_cells.rst
+.. _config_writes.rst: config_writes.rst
 .. _top_b0.rst: top_b0.rst
 .. _partition_input_delay.rst: partition_input_delay.rst
 .. _top_resets.rst: top_resets.rst
@@ -146,5 +153,5 @@ The index address stage (the seeded hash into the index SRAMs) sets the
 partition's worst slack at P11; the top's worst path runs from the lookup
 port into its first flops.
 
-Pictures of the routed levels (P11 and T24), signal wires only:
+Pictures of the routed levels (P14 and T29), signal wires only:
 ``lpm_partition.png`` and ``lpm_top.png``.

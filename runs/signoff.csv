@@ -41,19 +41,19 @@ lpm_top,bench_inserts_per_mcycle,437.4
 lpm_top,bench_inserts_per_second,463844
 lpm_top,bench_lookups_per_kcycle,984.386
 lpm_top,bench_rebuild_cycles,52083
-lpm_top,cell_area_um2,8140.87
+lpm_top,cell_area_um2,8125.93
 lpm_top,core_area_um2,262129
 lpm_top,die_area_um2,266844
-lpm_top,excepted_endpoints,5002
+lpm_top,excepted_endpoints,5006
 lpm_top,exceptions,20
-lpm_top,hold_slack_ns,0.002725
+lpm_top,hold_slack_ns,0.003725
 lpm_top,max_delays_ns,10.943
 lpm_top,period_ns,0.943
-lpm_top,power_mw,429.792
-lpm_top,setup_slack_ns,0.047843
-lpm_top,synth_cells,34399
-lpm_top,timed_endpoints,34429
-lpm_top,wire_length_um,803330
+lpm_top,power_mw,430.208
+lpm_top,setup_slack_ns,0.043071
+lpm_top,synth_cells,33155
+lpm_top,timed_endpoints,34441
+lpm_top,wire_length_um,796693
 lpm_top_b0,bench_cycles,130834
 lpm_top_b0,bench_inserts_per_mcycle,437.4
 lpm_top_b0,bench_inserts_per_second,463844
