@@ -940,8 +940,9 @@ checks are listed in the following table.
    * - ``+test=rebuild``
      - directed and random full-group rebuilds with every key looked up
        during and after write-back, consecutive peels on one partner cell,
-       a forced reseed, a gathered count of 16, and register writes made
-       during a rebuild
+       a forced reseed, a gathered count of 16, REBUILD_CYCLES between the
+       shortest rebuild of section 4.9 and the time its command took, and
+       register writes made during a rebuild
    * - ``+test=review``
      - the failing cases of the design review: both halves of filter words,
        deletes of absent keys, back-to-back commands on one word,

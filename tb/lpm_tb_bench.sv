@@ -79,6 +79,11 @@ package lpm_tb_bench;
     localparam int PROBE_SEED  = 2;
     localparam int PROBE_QUICK = 16;
 
+    // The shortest rebuild with a new index: seed draws and scratch clear,
+    // 512 gather reads at least 12 cycles apart, the encode pass and the 258
+    // idle slots of the write-back.
+    localparam int REBUILD_LEAST = 259 + 511 * 12 + 514 + 258;
+
     // waits in pclk and clk cycles
     localparam int APB_TIMEOUT    = 20000;
     localparam int WAIT_TIMEOUT   = 3000000;
@@ -1869,10 +1874,13 @@ seed_readback[group][table_index] = readback[table_index];
       bit          seen;
       bit          probe_checked;
       bit          seed_judged;
+      longint      started;
+      longint      finished;
       rebuilds_sample(earlier);
       reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_ABANDON);
       command_push(beat_simple(OP_REBUILD, group), '0, 1, WINDOW_NONE);
       wait_beats_sent();
+      started = last_beat_cycle;
       seen          = 1'b0;
       probe_checked = 1'b0;
       seed_judged   = 1'b0;
@@ -1893,6 +1901,7 @@ seed_readback[group][table_index] = readback[table_index];
         cycles(200);
       end
       command_done(result);
+      finished = cycle;
       rebuilds_sample(count);
       if (count == earlier) begin
         fail($sformatf("REBUILD of group %0d: REBUILDS did not move", group));
@@ -1916,6 +1925,14 @@ seed_readback[group][table_index] = readback[table_index];
       note($sformatf("forced rebuild of group %0d: %0d attempts, REBUILD_CYCLES %0d", group, count - earlier, value));
       if (value == 0) begin
         fail("REBUILD_CYCLES is zero after a rebuild");
+      end
+      if (longint'(value) > finished - started) begin
+        fail($sformatf("REBUILD of group %0d: REBUILD_CYCLES reads %0d, the command took %0d cycles from its beat",
+                       group, value, finished - started));
+      end
+      if (result == RESULT_DONE && value < REBUILD_LEAST) begin
+        fail($sformatf("REBUILD of group %0d: REBUILD_CYCLES reads %0d, below the %0d of the shortest rebuild", group,
+                       value, REBUILD_LEAST));
       end
       seeds_refresh(group, result != RESULT_DONE);
 
