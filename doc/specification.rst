@@ -952,7 +952,8 @@ checks are listed in the following table.
    * - ``+test=ecc``
      - single and double errors injected into each memory class, logs,
        interrupt, aborts, repair by ENTRY and LEAF, scratch errors in
-       write-back
+       write-back, and ``rs_error`` of lookups that read an uncorrectable
+       rebuild cell through the shadow slot
    * - ``+test=reset``
      - each reset alone and both together at the minimum lengths, from a
        random start state, in mid-traffic and in each cycle of an APB

@@ -226,6 +226,11 @@ logic [9:0]  tag;
     // an error was injected since the last core reset
     bit            ecc_injected       = 0;
 
+    // rs_error of the results of watched keys, in lookup order
+    logic [35:0]   watch_keys [$];
+    logic [35:0]   watch_seen [$];
+    bit            watch_errors [$];
+
     function new(virtual lpm_tb_clocks clocks);
       real value;
       this.clocks = clocks;
@@ -483,6 +488,13 @@ if (!entry.valid) begin
       results_seen++;
       if (rs_tag !== entry.tag) begin
         fail($sformatf("rs_tag %03h, expected %03h", rs_tag, entry.tag));
+      end
+      foreach (watch_keys[index]) begin
+        if (watch_keys[index] == entry.key) begin
+          watch_seen.push_back(entry.key);
+          watch_errors.push_back(rs_error === 1'b1);
+          break;
+        end
       end
       if (rs_error === 1'b1) begin
         results_error++;
@@ -3267,6 +3279,7 @@ seed_readback[group][table_index] = readback[table_index];
       ecc_arm(CLASS_SCRATCH, 1'b1);
       error_any = 1'b1;
       command_push(beat_simple(OP_REBUILD, group), '0, 1, WINDOW_NONE);
+      shadow_error_check(group, uncorrectable);
       command_done(result);
       error_any = 1'b0;
       ecc_disarmed("rebuild cell double");
@@ -3300,6 +3313,129 @@ seed_readback[group][table_index] = readback[table_index];
       command_done(result);
       lookup_all_routes();
       basic_counters_check();
+    endtask
+
+    // Lookups through the uncorrectable rebuild cell of a write-back. Once the
+    // write-back has logged the cell's scratch word, a key for each of the
+    // word's two cells is looked up in turn. The damaged cell gives its key
+    // rs_error through the shadow slot until the seed switch, and after the
+    // switch both keys read the index word written from it, so every pair of
+    // results holds at least one rs_error.
+    task shadow_error_check(input int group, input int uncorrectable_before);
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [31:0] address;
+      logic [35:0] seeds [3];
+      logic [35:0] keys [2];
+      int          attempts;
+      int          attempts_after;
+      int          single;
+      int          none;
+      bit          logged;
+      localparam int PAIRS = 6;
+
+      // the write-back's event in the scratch log
+      wait_beats_sent();
+      logged   = 1'b0;
+      attempts = 0;
+      forever begin
+        rebuilds_sample(attempts);
+        reg_read(ecc_reg(CLASS_SCRATCH, ECC_UNCORR), value);
+        if (int'(value) > uncorrectable_before) begin
+          logged = 1'b1;
+          break;
+        end
+        reg_read(REG_STATUS, status);
+        if (status[1] !== 1'b1) begin
+          break;
+        end
+      end
+      if (!logged) begin
+        fail("shadow slot: the rebuild ended before an uncorrectable rebuild cell was logged");
+        return;
+      end
+      reg_read(ecc_reg(CLASS_SCRATCH, ECC_ADDR), address);
+      rebuilds_sample(attempts_after);
+      if (address[31:8] !== '0) begin
+        fail($sformatf("shadow slot: rebuild cell logged at %03h, outside table 0, the only one flipped", address));
+        return;
+      end
+      if (attempts_after != attempts) begin
+        fail($sformatf("shadow slot: REBUILDS moved from %0d to %0d while the log was read", attempts, attempts_after));
+        return;
+      end
+
+      // One key for each cell of the logged word under the attempt's seeds.
+      // Under the old seeds neither may read the index word that the
+      // write-back damages in place, so only the shadow cell can flag them
+      // before the switch.
+      if (!sw.seeds_known[group]) begin
+        fail("shadow slot: the seeds of the group are not known");
+        return;
+      end
+      lfsr_seeds(attempts, seeds);
+      for (int half = 0; half < 2; half++) begin
+        int cells [3];
+        keys[half] = '1;
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          logic [35:0] masked;
+          masked = sw.key_search(group, vrf_pool[0], seeds, int'({address[0], 1'(half)}), int'(address[7:1]), -1, -1,
+                                 100000);
+          if (masked === '1) begin
+            break;
+          end
+          sw.cells_of(group, masked, cells);
+          if (cells[0] % 128 != int'(address[7:1])) begin
+            keys[half] = masked;
+            break;
+          end
+        end
+        if (keys[half] === '1) begin
+          fail($sformatf("shadow slot: no key found for cell %0d of scratch word %02h", half, address[7:0]));
+          return;
+        end
+      end
+      watch_keys = '{keys[0], keys[1]};
+      watch_seen.delete();
+      watch_errors.delete();
+      for (int index = 0; index < PAIRS; index++) begin
+        lk_queue.push_back(keys[0]);
+        lk_queue.push_back(keys[1]);
+      end
+      lookups_drain();
+      watch_keys.delete();
+
+      // the repair rebuild that follows keeps the damaged word until its own write-back
+      rebuilds_sample(attempts_after);
+      if (attempts_after > attempts + 1) begin
+        fail($sformatf("shadow slot: REBUILDS moved from %0d to %0d before the lookups ended", attempts, attempts_after));
+      end
+      if (watch_seen.size() != 2 * PAIRS) begin
+        fail($sformatf("shadow slot: %0d results of the %0d lookups", watch_seen.size(), 2 * PAIRS));
+        return;
+      end
+      single = 0;
+      none   = 0;
+      for (int index = 0; index < PAIRS; index++) begin
+        if (watch_seen[2 * index] != keys[0] || watch_seen[2 * index + 1] != keys[1]) begin
+          fail("shadow slot: results out of lookup order");
+          return;
+        end
+        if (!watch_errors[2 * index] && !watch_errors[2 * index + 1]) begin
+          none++;
+          fail($sformatf("shadow slot: no rs_error for key %09h or %09h, the cells of uncorrectable scratch word %02h",
+                         keys[0], keys[1], address[7:0]));
+        end
+        if (watch_errors[2 * index] != watch_errors[2 * index + 1]) begin
+          single++;
+        end
+      end
+      if (single == 0 && none == 0) begin
+        fail($sformatf("shadow slot: keys %09h and %09h both gave rs_error in every pair, so all came after the switch",
+                       keys[0], keys[1]));
+      end
+      note($sformatf("shadow slot: bad cell in scratch word %02h of table 0, rs_error on one key alone in %0d of %0d",
+                     address[7:0], single, PAIRS));
     endtask
 
     // a single index error and a single filter error in every group, each removed by a delete
