@@ -17,12 +17,12 @@ ports and registers are specified in the Hornblende-LPM interface, and its
 floorplan and clocking in the Hornblende-LPM specification, section 6.
 
 The main physical figures are listed in the following table.  Figures marked
-T28 come from the current routed top.
+T29 come from the current routed top.
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
-die                        730.46 x 365.31 um (T28)
+die                        730.46 x 365.31 um (T29)
 core                       726.14 x 360.99 um, 2.16 um margin on every side
 routing layers             M1 to M7, with no wire or pin above M7
 signal pins                276, on the south and north edges (M5 and M7)
@@ -31,7 +31,7 @@ partitions                 four ``lpm_partition`` blocks of 168.48 x 168.48 um
                            in a row along the north edge, 12 um apart
 SRAMs                      four ``fakeram7_2048x39`` and three
                            ``fakeram_256x64`` in the top, 15 in each partition
-standard cells             57,910 in the top (T28), 21,411 in each partition
+standard cells             57,405 in the top (T29), 21,411 in each partition
 supply                     one domain, 0.63 V at SS, 0.70 V at TT, 0.77 V at FF
 =========================  ==================================================
 
@@ -118,9 +118,9 @@ Clock      Edge        Period func   Period shift  Uncertainty   Sinks
 
 The top's tree of ``clk`` drives the partitions' ``clk`` pins and the top's
 registers, and is balanced against each partition's own insertion delay.
-The mean insertion delay from the ``clk`` pin to the registers is 475.5 ps
-at SS and 275.1 ps at FF (T28, flow timing), and the worst clock pin slew is
-65.6 ps at SS against the 75 ps limit.  These figures rest on the partition's
+The mean insertion delay from the ``clk`` pin to the registers is 475.6 ps
+at SS and 282.8 ps at FF (T29, flow timing), and the worst clock pin slew is
+62.4 ps at SS against the 75 ps limit.  These figures rest on the partition's
 timing views and on the SRAMs' typical-only models, so they are estimates.
 The chip's clock tree takes this delay as the block's insertion delay when
 it balances its own ``clk`` sinks.
@@ -197,7 +197,7 @@ pairs 0.128 um apart.  The strap pitch is 10.026 um, 18 steps of the
 partitions' pitch of 180.48 um, so a pair stands either side of each
 partition's centre line and one in the middle of each channel, and every
 partition sees the same straps (Hornblende-LPM specification, section 6.3).
-T28 has 73 straps of each net.  The chip's grid connects to them from M8
+T29 has 73 straps of each net.  The chip's grid connects to them from M8
 or above.
 
 The M7 straps drop onto each partition's M6 supply pins.  The static IR-drop
@@ -211,7 +211,7 @@ drop comes on top of them.
 Level                       Static drop                       Power
 ==========================  ================================  ================
 ``lpm_partition`` (P14)     0.86%, worst rail                 92.72 mW
-``lpm_top`` (T28)           0.69% on VDD, 0.73% on VSS        429.79 mW
+``lpm_top`` (T29)           0.69% on VDD, 0.83% on VSS        430.21 mW
 ==========================  ================================  ================
 
 6 Abstract views
@@ -302,14 +302,14 @@ shift      1            1              both 10 ns (100 MHz), asynchronous
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so
 the reset ports reach the flops directly.  ``scan_en`` selects each scan
 flop's scan input.  The chains are listed in the following table, with the
-lengths of the current layouts (P14 and T28).  Each chain stays in one clock
+lengths of the current layouts (P14 and T29).  Each chain stays in one clock
 domain, and no chain ends on a synchronizer's first flop.
 
 ===========  =====  =======================================  ============
 Chains       Clock  Runs through                             Length
 ===========  =====  =======================================  ============
 0 to 15      clk    partition n holds chains 4n to 4n+3      713 to 714
-16 to 18     clk    the top's ``clk`` registers              2,563 to 2,564
+16 to 18     clk    the top's ``clk`` registers              2,564 to 2,565
 19           pclk   the top's ``pclk`` registers             79
 ===========  =====  =======================================  ============
 
@@ -338,7 +338,7 @@ constraints                        ``_func`` and ``_shift``    the same, each fo
 partition build                    ``make all``                ``make eco-partition``
 top build                          ``make all``                ``make eco-top``
 partition cells touched            --                          11 of 21,411 (0.05%)
-top cells touched                  --                          205 of 57,910 (0.35%)
+top cells touched                  --                          179 of 57,405 (0.31%)
 drivers of the wide M7 wires       BUFx24, SLVT (pclk's wire:  as A0
                                    BUFx12f, LVT)
 partition LEF                      --                          equal to A0's, byte for
@@ -350,8 +350,8 @@ the hold uncertainty and the transition limits, and are read after each
 mode's constraints.  The partition's ECO repaired slew to 5% inside the
 limit and hold to 3 ps beyond the uncertainty, with the clock nets and their
 drivers held, and its sign-off found no change of logic, ports, clock tree,
-pins, pin order or outline against A0 (run record Layouts without datapath
-resets, on P14).  The top's ECO does the same on the routed A0 top, with hold
+pins, pin order or outline against A0, and no A0 cell moved (run record
+Configuration writes in their idle slot, T29, section 5).  The top's ECO does the same on the routed A0 top, with hold
 repaired to 5 ps beyond the uncertainty, repairs
 setup between its slew and hold repairs, and gives a resized cell that
 legalizing would move its A0 cell and place back.  The wide M7 wires over the middle
@@ -397,19 +397,23 @@ The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
   clean checkout of commit b1f4e8b, release 1.1 (layouts P14, T28, P14B0b
-  and T28B0), as they were on commit d743251 for release 1.0.  Release 1.1
-  takes the top's RTL without datapath resets, the partition's minimum
-  input delay of 15 ps and SLVT BUFx24 drivers on the wide M7 data wires,
-  whose far ends read 68.4 ps at most at SS on the sign-off command's
-  parasitics, which take the 0.16 um wires at minimum width.  The B0 top's
-  worst transition is 74.7 ps at SS against 75 ps, and the partition's
-  B0 hold +1.39 ps at FF, at a removal check from its reset synchronizer.
+  and T28B0), as they were on commit d743251 for release 1.0.  The current
+  layouts, P14, T29, P14B0b and T29B0, take the top's RTL whose
+  configuration writes take effect in their idle slot.  Each of P14, T29
+  and P14B0b has passed a whole sign-off run, and T29B0 the frozen layout,
+  placement, parasitics, slack, electrical and corners checks, but no one
+  ``make signoff`` of all four has ended.  The wide M7 data wires are
+  driven by SLVT BUFx24 cells, and their far ends read 68.4 ps at most at
+  SS on the sign-off command's parasitics of T28, which take the 0.16 um
+  wires at minimum width.  The B0 top's worst transition is 72.3 ps at SS
+  against 75 ps on T29B0, and the partition's B0 hold +1.39 ps at FF, at a
+  removal check from its reset synchronizer.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.
 * The B0 partition is timed flat under the B0 top in all four placements by
-  an own check: hold +3.1 ps at FF in each partition and +5.2 ps at the
-  top's cells, no pin over 75 ps on the flow's parasitics (P14B0b, T28B0).
+  an own check: hold +3.1 ps at FF in each partition and +5.1 ps at the
+  top's cells, no pin over 75 ps on the flow's parasitics (P14B0b, T29B0).
 * The SRAM models have a typical view only.  Every timing figure that
   passes through an SRAM, the partition's Liberty views, the
   clock insertion delays of section 3 and the power and drop figures of
