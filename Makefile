@@ -927,32 +927,57 @@ unit:
 # ----------------------------------------------------------------------------
 
 # Both levels of A0 and B0 from synthesis to GDS and views, then the
-# sign-off command on each level, then the project's own checks. The
-# partition's runs come first, since a top's check of levels reads them.
-# The A0 top's run, the longest, goes on 8 cores beside the partition's B0
-# run and the own checks on 4; the B0 top's run follows it, since two top
-# runs together would not fit in memory. Every part runs even when one
-# before it fails, and the target fails if any did.
+# sign-off command on each level, and the project's own checks. A top's
+# run reads its partition's report (levels, and the partition's power), so
+# each top starts when its own partition's run has ended. The two
+# partitions' runs and the own checks start together on 15 cores. The two
+# top runs, the longest, go side by side when memory and swap hold both
+# (about 60 GB at their peak, measured); below SIGNOFF_TOGETHER_GB of
+# memory and swap, the B0 top follows the A0 top. Every part runs even when
+# one before it fails, and the target fails if any did. Each run's output
+# is in $(SIGNOFF_OUT)/NAME.txt, printed when all have ended.
 #
 # A configuration whose figures runs/signoff.csv does not yet hold is named
 # in SIGNOFF_RECORD (make signoff SIGNOFF_RECORD=lpm_top_b0): its run then
 # writes its figures instead of comparing them, and the file is committed
 # after the run. By default every run compares.
-SIGNOFF_OUT    := build/signoff
-SIGNOFF_RECORD :=
+SIGNOFF_OUT         := build/signoff
+SIGNOFF_RECORD      :=
+SIGNOFF_TOGETHER_GB := 64
+SIGNOFF_MEMORY_GB   := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo)
 signoff_flags = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
+signoff_run = signoff run signoff/$(1).toml $(call signoff_flags,$(1)) -j $(2) --out $(SIGNOFF_OUT)/$(1) \
+              > $(SIGNOFF_OUT)/$(1).txt 2>&1
 
 signoff: all eco-partition eco-top
 	+@mkdir -p $(SIGNOFF_OUT); \
 	failed=0; \
-	signoff run signoff/lpm_partition.toml $(call signoff_flags,lpm_partition) -j 8 --out $(SIGNOFF_OUT)/lpm_partition || failed=1; \
-	signoff run signoff/lpm_top.toml $(call signoff_flags,lpm_top) -j 8 --out $(SIGNOFF_OUT)/lpm_top \
-	  > $(SIGNOFF_OUT)/lpm_top.txt 2>&1 & top=$$!; \
-	signoff run signoff/lpm_partition_b0.toml $(call signoff_flags,lpm_partition_b0) -j 4 --out $(SIGNOFF_OUT)/lpm_partition_b0 || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT_THREADS=4 own-checks || failed=1; \
-	wait $$top || failed=1; \
-	cat $(SIGNOFF_OUT)/lpm_top.txt; \
-	signoff run signoff/lpm_top_b0.toml $(call signoff_flags,lpm_top_b0) -j 8 --out $(SIGNOFF_OUT)/lpm_top_b0 || failed=1; \
+	echo "signoff: $(SIGNOFF_MEMORY_GB) GB of memory and swap; output in $(SIGNOFF_OUT)/*.txt"; \
+	$(call signoff_run,lpm_partition,6) & pa=$$!; \
+	$(call signoff_run,lpm_partition_b0,6) & pb=$$!; \
+	$(MAKE) --no-print-directory LAYOUT_THREADS=3 own-checks > $(SIGNOFF_OUT)/own_checks.txt 2>&1 & own=$$!; \
+	wait $$pa || failed=1; \
+	echo "signoff: lpm_partition ended $$(date +%H:%M); lpm_top starts"; \
+	$(call signoff_run,lpm_top,8) & ta=$$!; \
+	wait $$pb || failed=1; \
+	echo "signoff: lpm_partition_b0 ended $$(date +%H:%M)"; \
+	if [ $(SIGNOFF_MEMORY_GB) -ge $(SIGNOFF_TOGETHER_GB) ]; then \
+	  echo "signoff: lpm_top_b0 starts beside lpm_top"; \
+	  $(call signoff_run,lpm_top_b0,7) & tb=$$!; \
+	fi; \
+	wait $$own || failed=1; \
+	wait $$ta || failed=1; \
+	echo "signoff: lpm_top ended $$(date +%H:%M)"; \
+	if [ $(SIGNOFF_MEMORY_GB) -ge $(SIGNOFF_TOGETHER_GB) ]; then \
+	  wait $$tb || failed=1; \
+	else \
+	  echo "signoff: lpm_top_b0 starts"; \
+	  $(call signoff_run,lpm_top_b0,15) || failed=1; \
+	fi; \
+	echo "signoff: lpm_top_b0 ended $$(date +%H:%M)"; \
+	for run in lpm_partition lpm_partition_b0 own_checks lpm_top lpm_top_b0; do \
+	  echo; echo "== $$run"; cat $(SIGNOFF_OUT)/$$run.txt; \
+	done; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
