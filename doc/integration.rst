@@ -396,13 +396,8 @@ in every GDS, and the chip's GDS merge must fill them.
 The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
-  clean checkout of commit b1f4e8b, release 1.1 (layouts P14, T28, P14B0b
-  and T28B0), as they were on commit d743251 for release 1.0.  The current
-  layouts, P14, T29, P14B0b and T29B0, take the top's RTL whose
-  configuration writes take effect in their idle slot.  Each of P14, T29
-  and P14B0b has passed a whole sign-off run, and T29B0 the frozen layout,
-  placement, parasitics, slack, electrical and corners checks, but no one
-  ``make signoff`` of all four has ended.  The wide M7 data wires are
+  clean checkout of commit 96046c5, release 1.2 (layouts P14, T29, P14B0b
+  and T29B0).  The wide M7 data wires are
   driven by SLVT BUFx24 cells, and their far ends read 68.4 ps at most at
   SS on the sign-off command's parasitics of T28, which take the 0.16 um
   wires at minimum width.  The B0 top's worst transition is 72.3 ps at SS

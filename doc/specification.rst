@@ -1000,7 +1000,7 @@ record of release 1.0, in which the set/reset flops with their scan muxes,
 reset and scan-enable trees and tie cells took 11% of the top's cell area.
 The partition's RTL is unchanged.
 
-The RTL after release 1.1 changes the top's register block and setup unit
+The RTL of release 1.2 changes the top's register block and setup unit
 so that a configuration write takes effect in its idle slot, after any
 command on its group (section 4.2).  Its reason is the review run's cases
 of base and seed writes raced with an INSERT and of a disable under
@@ -1034,3 +1034,17 @@ and 8,600 um2 that the keep list predicts (section 8), and each partition
 584 hold buffers in A0 and 592 in B0, within 600.  The hand-off views of
 both revisions, the top's own LEF and Liberty views among them, are built
 by ``make handoff`` from that commit.
+
+9.4 Release 1.2
+---------------
+
+Release 1.2 is commit 96046c5.  It takes the top's configuration writes in
+their idle slot (section 4.2), keeps the placement in the partition's B0
+frozen table, and runs each top's sign-off when its partition's run has
+ended.  One ``make signoff`` on a clean checkout of that commit rebuilt
+both levels of revisions A0 and B0 to GDS (layouts P14, T29, P14B0b and
+T29B0) and ended SIGNOFF PASS for ``lpm_partition`` and ``lpm_top`` in
+both revisions, with every own check of section 9 passing (run record
+Sign-off of both revisions, 96046c5).  The routed top holds 57,405
+standard cells and 8,126 um2 of cell area.  The hand-off views of both
+revisions are built by ``make handoff`` from that commit.

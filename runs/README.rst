@@ -116,9 +116,11 @@ effect in their idle slot (``config_writes.rst``), on P14's views, and
 T29B0 is its B0 ECO on P14B0b's views.  P14 and P14B0b rebuilt on that
 commit are unchanged.  Their timing is the layout tool's.  The
 ``make signoff`` run of commit 6df074e rebuilt all four equal byte for byte
-(``signoff_6df074e.rst``).
+(``signoff_6df074e.rst``), and the one of commit 96046c5 signed them off
+(``signoff_96046c5.rst``).
 P11, T24, P11B0 and T24B0b are the layouts of release 1.0, and P14, T28,
-P14B0b and T28B0 those of release 1.1.  A dash marks a figure that the run's
+P14B0b and T28B0 those of release 1.1, and P14, T29, P14B0b and T29B0
+those of release 1.2.  A dash marks a figure that the run's
 reports did not keep, or that the run did not reach.
 
 The SRAM stages of P11 and T24 had the worst setup slacks below at SS.  The

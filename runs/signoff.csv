@@ -59,17 +59,17 @@ lpm_top_b0,bench_inserts_per_mcycle,437.4
 lpm_top_b0,bench_inserts_per_second,463844
 lpm_top_b0,bench_lookups_per_kcycle,984.386
 lpm_top_b0,bench_rebuild_cycles,52083
-lpm_top_b0,cell_area_um2,8150.05
+lpm_top_b0,cell_area_um2,8132.64
 lpm_top_b0,core_area_um2,262129
 lpm_top_b0,die_area_um2,266844
-lpm_top_b0,eco_share,0.00353998
-lpm_top_b0,excepted_endpoints,5002
+lpm_top_b0,eco_share,0.0031182
+lpm_top_b0,excepted_endpoints,5006
 lpm_top_b0,exceptions,20
-lpm_top_b0,hold_slack_ns,0.001564
+lpm_top_b0,hold_slack_ns,0.002915
 lpm_top_b0,max_delays_ns,10.943
 lpm_top_b0,period_ns,0.943
-lpm_top_b0,power_mw,429.796
-lpm_top_b0,setup_slack_ns,0.044722
-lpm_top_b0,synth_cells,34399
-lpm_top_b0,timed_endpoints,34429
-lpm_top_b0,wire_length_um,803434
+lpm_top_b0,power_mw,430.212
+lpm_top_b0,setup_slack_ns,0.045549
+lpm_top_b0,synth_cells,33155
+lpm_top_b0,timed_endpoints,34441
+lpm_top_b0,wire_length_um,796805
