@@ -397,12 +397,9 @@ The following items were not checked, or stand open.
 
 * A0 and B0 are signed off at both levels by one ``make signoff`` on a
   clean checkout of commit 96046c5, release 1.2 (layouts P14, T29, P14B0b
-  and T29B0).  The wide M7 data wires are
-  driven by SLVT BUFx24 cells, and their far ends read 68.4 ps at most at
-  SS on the sign-off command's parasitics of T28, which take the 0.16 um
-  wires at minimum width.  The B0 top's worst transition is 72.3 ps at SS
-  against 75 ps on T29B0, and the partition's B0 hold +1.39 ps at FF, at a
-  removal check from its reset synchronizer.
+  and T29B0).  The B0 top's worst transition is 72.3 ps at SS against
+  75 ps on T29B0, and the partition's B0 hold +1.39 ps at FF, at a removal
+  check from its reset synchronizer.
 * The sign-off configuration of B0 holds the B0 constraints to A0's limits,
   since no B0 limits are set.  The command reads slew and hold from the B0
   constraints, and the own flat check of B0 holds every pin to 75 ps.

@@ -741,10 +741,11 @@ transition at the far end must stay under 75 ps at SS already in A0, also
 on an extraction that takes these wires at the layer's minimum width, as
 the sign-off command's does.  On that reading a data wire driven by an RVT
 BUFx12f read 75.8 ps in release 1.0, and the wire's own RC sets most of it,
-so each data wire is driven by the strongest buffer, BUFx24 in SLVT.  The
-far end of a data wire then reads at most 68.9 ps on the sign-off
-command's parasitics.  ``pclk``'s wire belongs to its clock tree and keeps
-the tree's LVT BUFx12f root buffer, whose far end reads 53.1 ps there.
+so each data wire is driven by the strongest buffer, BUFx24 in SLVT.
+``pclk``'s wire belongs to its clock tree and keeps the tree's LVT BUFx12f
+root buffer.  With these drivers every far end passes the B0 top's
+transition check, which holds every pin to 75 ps on the sign-off command's
+parasitics (release 1.2, section 9.4).
 
 6.3 Power
 ---------

@@ -43,3 +43,23 @@ Memory in use reached the machine's 47 GB with about 12 GB of swap while
 both top runs went; at most about five cores were busy then, since each top
 run takes its large timing and routing steps one at a time.  The summary
 lines are in ``runs/signoff/`` under the commit's name.
+
+The sign-off power of each level on the workload run at TT is given in the
+following table in mW, by the groups of the command's power report of this
+run (the figures of ``report.json``).  The top's macro group holds its
+seven SRAMs and the four partitions, each at its own run's figure.  B0
+differs from A0 by less than 0.01 mW at either level.
+
+=================  ==========  ==========
+Group              P14         T29
+=================  ==========  ==========
+clock              1.251       3.100
+sequential         1.884       4.889
+combinational      2.516       2.595
+macro              87.072      419.625
+total              92.723      430.208
+leakage (within)   1.956       1.049
+=================  ==========  ==========
+
+The SRAMs' power is the specification's assumption and the cells' activity
+comes from a run without cell delays, so these figures are estimates.
